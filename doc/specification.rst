@@ -1,0 +1,627 @@
+.. ==========================================================================
+.. specification.rst  Polcalock-NLS design specification
+.. ==========================================================================
+
+=====================================
+Polcalock-NLS design specification
+=====================================
+
+1. Design
+=========
+
+Polcalock-NLS is a network-listen synchronizer for LTE small-cell radios. It
+captures the transceiver's 8-bit I/Q stream, decimates it to 1.92 Msps,
+keeps an 8.53 ms history in eight SRAMs and correlates that history against
+sign-quantized primary synchronization signals (PSS) of the three roots. The
+strongest neighboring macro cells are tracked, and a Kalman filter steers the
+local oscillator through a 14-bit DAC word and produces the 10 ms frame pulse
+and 1PPS.
+
+The chip is one flat level, ``polcalock``, with top module
+``polcalock_chip``. The pad ring, ten SRAM macros and about 31,000 standard
+cells are placed and routed together in IHP SG13G2. Ports and registers are
+specified in ``doc/interface.rst``.
+
+The main figures are listed below.
+
+=============================  ==========================================
+Figure                         Value
+=============================  ==========================================
+Core clock ``core_clk``        115 MHz (8.695 ns)
+Sample clock ``rx_clk``        30.72 MHz (32.552 ns), forwarded with data
+SPI clock ``spi_sclk``         10 MHz at most (100 ns)
+Correlator lanes ``LANES``     16 (one of 12, 15, 16, 20, 24)
+Full search                    9,600 offsets x 3 roots, 3,686,400 / LANES
+                               cycles (230,400 at 16 lanes, 2.0 ms)
+History                        16,384 samples, 8 x 512 x 64 bit
+Cell state                     256 x 64 bit
+Peak trace                     512 x 32 bit
+Pads                           64 (44 signal, 20 supply)
+=============================  ==========================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks enter on pads and are mutually asynchronous. Every SDC names
+them after their ports.
+
+==============  ==========  ==========================================
+Clock           Period      Contents
+==============  ==========  ==========================================
+``core_clk``    8.695 ns    all processing, SRAMs, register file, BIST
+``rx_clk``      32.552 ns   DDR capture, sample FIFO write side,
+                            output timer (DAC word, frame pulse, 1PPS)
+``spi_sclk``    100 ns      SPI shift register only
+==============  ==========  ==========================================
+
+Clock gates (``clock_gate``, on ``sg13g2_slgcp_1``), clock multiplexers
+(``clock_mux``), bit synchronizers (``sync_bit``, two stages) and reset
+synchronizers (``reset_sync``) are instantiated only through these wrappers.
+The kit has no falling-edge flip-flop, so the Q capture register of
+``rx_capture`` is a rising-edge flip-flop on the inverted ``rx_clk``.
+
+In test mode (``test_mode`` = 1) a ``clock_mux`` in each of the ``rx_clk``
+and ``spi_sclk`` domains selects ``core_clk``, every ``reset_sync`` is
+bypassed so that ``rst_n`` resets its domain directly, and every clock gate is
+forced on by its test enable. One tester clock then shifts every flip-flop.
+
+2.2 Resets
+----------
+
+``rst_n`` is asynchronous and active low. Each domain sees it as described in
+the table below, together with the two soft resets held in the register file
+(``CTRL.RX_RESET`` and ``CTRL.ENGINE_RESET``).
+
+==================  =========================  ==============================
+Reset               Source                     Logic held in reset
+==================  =========================  ==============================
+core reset          ``rst_n``, synchronized    register file, BIST, held
+                    in ``core_clk``            DAC word and timer step,
+                                               everything below
+rx timer reset      ``rst_n``, synchronized    ``output_timer``
+                    in ``rx_clk``
+receive-path reset  ``rst_n`` or ``RX_RESET``  ``rx_capture``, both sides of
+                    or ``ENGINE_RESET``        ``sample_fifo``
+engine reset        ``rst_n`` or               ``decimator``, ``agc``,
+                    ``ENGINE_RESET``           history writer and reader,
+                                               rotator, sequencer, lanes,
+                                               peak detector, cell manager,
+                                               tracker, Kalman filter state
+SPI reset           ``spi_cs_n`` high or       SPI shift and command logic
+                    ``rst_n`` low
+==================  =========================  ==============================
+
+Each synchronized reset asserts asynchronously and releases after two clock
+edges of its domain. A soft reset is applied by writing its bit to 1 and
+released by writing it to 0.
+
+A reset of one domain alone has the following effect.
+
+* ``rst_n``: everything returns to its reset state. The DAC word returns to
+  8,192 (mid-scale), the output timer restarts its frame at count 0 and the
+  cell-state SRAM is cleared by the engine after release (section 6.3).
+* Receive-path reset: the FIFO is emptied on both sides (both pointers
+  cleared together), samples arriving meanwhile are dropped and counted in
+  ``SAMPLE_DROPS``, and the half-frame in which it occurs is flagged as broken
+  (section 4.5). The output timer, the DAC word, the frame pulse and 1PPS are
+  unaffected.
+* Engine reset: the core datapath restarts and waits for the next half-frame
+  mark. The cell-state SRAM keeps its contents, so tracked cells resume. The
+  held DAC word, the held timer step and the handshake toggle are in core
+  registers that only ``rst_n`` resets, so no word is sent to the output
+  timer and the DAC output, frame pulse and 1PPS keep their values and phase.
+  The Kalman filter restarts its state from the held DAC word. An engine
+  reset also resets the receive path, so the FIFO never holds stale samples
+  (section 3.2).
+* SPI reset (``spi_cs_n`` high): a transfer in progress is abandoned. A write
+  takes effect only after its last data bit, so an aborted write changes
+  nothing. The held request toggle and its address and data registers are
+  reset by ``rst_n`` alone, so raising ``spi_cs_n`` never creates or cancels
+  a request.
+
+No port accepts a transfer while the logic behind it is in reset. A sample
+arriving while the receive path is in reset is dropped and counted. An SPI
+access to a register or memory window whose block is in reset returns zero
+data and a status byte that names the cause (``doc/interface.rst``).
+
+2.3 Timing modes
+----------------
+
+Each mode has its own SDC, with the same clock names.
+
+==========  =============================  =================================
+Mode        Pins and registers             Clocks
+==========  =============================  =================================
+``func``    ``test_mode`` = 0,             all three as in 2.1
+            ``scan_en`` = 0
+``shift``   ``test_mode`` = 1,             ``core_clk`` at 50 ns drives every
+            ``scan_en`` = 1                flip-flop through the test muxes
+``bist``    ``test_mode`` = 0,             as ``func``; case analysis on the
+            ``scan_en`` = 0,               output of the BIST enable
+            ``BIST_CTRL.ENABLE`` = 1       register
+``capture`` ``test_mode`` = 1,             ``core_clk`` at 50 ns on all
+            ``scan_en`` = 0                domains, paths between the former
+                                           domains timed
+==========  =============================  =================================
+
+The ``capture`` mode times the scan capture cycle. In it the three domains
+run from one clock through separate trees and muxes, so paths between them
+(for example a FIFO pointer into a synchronizer's first stage) carry real
+setup and hold checks.
+
+The macros' Liberty has no arc from ``A_BIST_EN``, so the ``bist`` mode sets
+its case analysis on the Q pin of the BIST enable register, which drives
+every ``A_BIST_EN`` and the collars' multiplexers. Each macro's ``A_CLK`` and
+``A_BIST_CLK`` hang on the same gated clock leaf, since ``A_DOUT`` is timed
+from ``A_CLK`` only.
+
+3. Units and data flow
+======================
+
+3.1 Unit list
+-------------
+
+Data flows from the south pads through the capture unit into the history,
+through the rotator and lanes, and up to the tracking and control units.
+
+=========================  ===================  ====================================
+Unit                       Domain               Function
+=========================  ===================  ====================================
+``rx_capture``             rx                   DDR input registers, mark insertion
+``sample_fifo``            rx to core           Gray-pointer FIFO, 16 x 17 bit
+``decimator``              core                 three FIR stages, 30.72 to 1.92 Msps
+``agc``                    core                 half-frame power estimate and gain
+``history_writer``         core                 word packing, idle-bank writes,
+                                                half-frame bookkeeping
+``history_bank`` x8        core                 512 x 64 macro, address and
+                                                read-capture registers
+``history_reader``         core                 per-bank row addresses for a window
+``window_rotator``         core                 word stage and sample stage
+``reference_sequencer``    core                 PSS sign references, pass control
+``correlator_lane`` x L    core                 complex sign correlation
+``peak_detector``          core                 magnitudes, trace writes
+``cell_manager``           core                 pass schedule, candidates, promotion
+``tracker``                core                 discriminators, cell state updates
+``kalman_filter``          core                 phase and frequency filter, DAC word
+``output_timer``           rx                   DAC word, frame pulse, 1PPS, marks
+``spi_slave``              spi                  mode 0 shift register
+``register_file``          core                 registers, memory windows, interrupt
+``mbist_controller``       core                 March C- sequencer
+``mbist_collar`` x10       core                 per-macro BIST stage and compare
+=========================  ===================  ====================================
+
+The lane count is the parameter ``LANES`` in ``polcalock_pkg``. It is 16 for
+the first synthesis and is then set to the value among 12, 15, 16, 20 and 24
+that brings the standard-cell count nearest 31,000. These values divide
+9,600, so passes tile the half-frame exactly.
+
+3.2 Capture and sample FIFO
+---------------------------
+
+``rx_capture`` registers ``rx_data`` on both edges of ``rx_clk``. The byte
+present at the rising edge is I and the byte at the following falling edge is
+Q. The pair is transferred into one rising-edge register together with
+``rx_frame``, which is sampled at the rising edge with I. A pair with
+``rx_frame`` = 1 is a sample. Values are two's complement.
+
+The output timer raises a one-cycle boundary pulse at each half-frame start
+(section 3.11). ``rx_capture`` keeps the pulse as a pending mark and attaches
+it to the first sample captured at or after it, as bit 16 of the FIFO word
+``{mark, I[7:0], Q[7:0]}``.
+
+``sample_fifo`` holds 16 words with 5-bit Gray pointers. A sample that finds
+the FIFO full, or arrives while the write side is in reset or not yet
+enabled, is dropped and counted. Both sides are reset together by the
+receive-path reset. The write side is enabled only after the read side has
+left reset and that fact has been synchronized back into ``rx_clk``, so
+neither side can see the other's stale pointer.
+
+3.3 Decimator
+-------------
+
+The decimator lowers the rate by 16 in three FIR stages, on I and Q alike.
+
+=======  ==========  =====  ==================  =====================
+Stage    Factor      Taps   Input rate          Output rate
+=======  ==========  =====  ==================  =====================
+A        4           12     30.72 Msps          7.68 Msps
+B        2           16     7.68 Msps           3.84 Msps
+C        2           32     3.84 Msps           1.92 Msps
+=======  ==========  =====  ==================  =====================
+
+The arithmetic follows the conventions of *Design and verification of digital
+filters of a given structure in VHDL* (the sections on overflow in summation
+and on product width).
+
+* Data and coefficients are 16-bit two's complement fractions (Q15). The
+  8-bit input enters stage A as ``x << 8``.
+* No coefficient takes the most negative code (-32,768), so a product never
+  needs its second sign bit.
+* Each product ``x * c`` (32 bits) is truncated to bits [30:15], which is
+  ``floor(x * c / 32768)`` as a 16-bit value.
+* Products are summed in tap order k = 0, 1, ..., N-1 into an 18-bit
+  accumulator that starts at 0. Every sum saturates: a result above 131,071
+  returns 131,071 and one below -131,072 returns -131,072.
+* The stage output is the accumulator saturated to 16 bits (range bound
+  32,767 or -32,768).
+
+Tap k multiplies the k-th most recent input, so
+``y[n] = sum_k c[k] * x[n-k]`` in the order given. A stage computes an output
+after every F-th input (F its factor). The coefficients are symmetric
+low-pass designs and are listed in ``rtl/decimator_coefficients.svh``, which
+``model/filters.py`` generates.
+
+Phase alignment: an input word with mark = 1 restarts the phase counters of
+all three stages, so that it is the first of the 16 raw samples of a new
+output. The output produced after the 16th raw sample of that group carries
+``mark`` = 1. Delay lines are not cleared by a mark. The decimator emits
+exactly one output per 16 raw samples between marks.
+
+3.4 AGC
+-------
+
+The AGC scales the 16-bit decimator output to the stored 8-bit samples.
+
+* Output: ``s = sat8(floor(y * g / 65536))``, where ``g`` is the gain, an
+  unsigned 12-bit value with 8 fractional bits (256 is unity), and ``sat8``
+  returns 127 or -128 at the range bounds.
+* Gain is applied from the sample that carries a mark, so it is constant
+  within a half-frame.
+* Estimate: ``m`` is the sum of ``|sI| + |sQ|`` over the first 8,192 output
+  samples after each mark. At the next mark, with ``mean = m >> 13``:
+  ``g = g - (g >> 3)`` if ``mean > 48``; ``g = g + (g >> 3) + 1`` if
+  ``mean < 32``; ``g`` unchanged otherwise; then clamped to [16, 4095]. A
+  half-frame with fewer than 8,192 samples leaves ``g`` unchanged, and so does
+  the first mark after engine reset, which has no estimate before it.
+* ``AGC_CTRL.FREEZE`` = 1 holds ``g``. A write of ``AGC_GAIN`` sets ``g`` at
+  the next mark. Reset value: 256.
+
+3.5 History
+-----------
+
+The history is a ring of 16,384 samples. Sample address ``a`` (14 bits) lies
+in word ``w = a >> 2`` at bits [16j+15:16j], j = ``a & 3``, with I in the
+upper byte. Word ``w`` is stored in bank ``w & 7`` at row ``w >> 3``. Any 32
+samples starting at a multiple of 4 occupy one row of each bank, so any
+window of ``LANES`` + 3 samples or fewer is read in one cycle.
+
+``history_writer`` counts stored samples from the first mark after engine
+reset (samples before it are discarded, and the first mark is stored at
+address 0). It packs four samples into a word and writes the word in the
+first cycle in which its bank is outside the read window. Up to two full
+words wait in the writer. A window of ``LANES`` samples touches at most
+``ceil((LANES + 3) / 4)`` banks (5 at 16 lanes, 7 at 24), and the window
+advances one sample a cycle, so a word waits at most 20 cycles and reads never
+stall. The writer exports the newest stored address, the address of the
+latest mark and the half-frame bookkeeping of section 4.5.
+
+3.6 Pass, reader, rotator and lanes
+-----------------------------------
+
+A pass correlates ``LANES`` consecutive offsets against one root over 128
+cycles, one tap a cycle. A pass is given by its start address ``a0`` (history
+address of lane 0 at tap 0), its root and a tag. At tap k (k = 0..127) lane j
+receives sample ``a0 + k + j`` and reference tap k. Passes issue back to back
+with no idle cycle.
+
+``correlator_lane`` computes for each tap, with sample ``(xI, xQ)`` and
+reference sign bits ``(rI, rQ)`` (bit 1 means -1):
+``re = xI*sI + xQ*sQ`` and ``im = xQ*sI - xI*sQ`` with ``sI, sQ`` = +1 or -1.
+Taps 0 to 63 add into the first-half accumulator ``A1`` and taps 64 to 127
+into ``A2``, each 16-bit signed per component, which cannot overflow
+(64 x 256 = 16,384). The result of a pass is ``(A1re, A1im, A2re, A2im)``.
+
+The PSS references are the 62-element Zadoff-Chu sequences of roots 25, 29
+and 34 (root index 0, 1 and 2) on subcarriers -31..-1 and 1..31, taken to
+128 time samples by the inverse DFT, and quantized to the signs of real and
+imaginary part (zero counts as positive). ``model/pss.py`` generates the
+table ``rtl/pss_reference.svh``.
+
+3.7 Peak detector
+-----------------
+
+The magnitude of a complex value ``(x, y)`` is
+``mag = max(|x|, |y|) + (min(|x|, |y|) >> 1)``, unsigned 16 bits, saturating
+at 65,535. A pass result's magnitude is that of ``(A1re + A2re, A1im +
+A2im)``.
+
+In a search the peak detector takes each lane's result in lane order. The
+peak trace holds 480 bins of 20 offsets. A bin word holds the largest
+magnitude among its 20 offsets and three roots, with its offset within the
+bin and its root (``doc/interface.rst``). On a tie the earlier root and the
+lower offset are kept. Roots are searched in order 0, 1, 2, each over
+offsets 0 to 9,599, so each bin is written once per root. The bins of root 0
+are written without reading and so start each search afresh.
+
+At the end of a search, the eight bins of largest magnitude at or above
+``THRESHOLD`` (ties to the lower bin) are written as candidates to trace words
+480 to 487, highest first, and words 488 and 489 receive the search count and
+``search_cycles``. Missing candidates are written as zero.
+
+3.8 Cell manager
+----------------
+
+The cell manager runs the boundary schedule of section 4 and keeps the
+candidate and tracked lists in the cell-state SRAM. After each search of a
+valid half-frame it promotes candidates, strongest first, into free tracked
+slots (at most eight tracked cells). A candidate is skipped when a tracked
+cell of the same root lies within 20 offsets of it (circular over 9,600).
+Promotion is enabled by ``CTRL.TRACK_ENABLE``.
+
+3.9 Tracker
+-----------
+
+Each valid tracked cell with offset ``p`` gets one pass per half-frame with
+``a0 = base + p - 1`` so that lanes 0, 1 and 2 give early, prompt and late
+results E, P and L. For the prompt lane, with
+``cross = A1re*A2im - A1im*A2re`` and ``dot = A1re*A2re + A1im*A2im`` on the
+values shifted right by 4 (``A >>> 4``), the tracker computes:
+
+* ``mE, mP, mL``: magnitudes of the three results;
+* timing error ``et = qdiv((mL - mE) * 256, mE + mL + 1)``;
+* frequency error ``ef = qdiv(cross * 256, |dot| + |cross| + 1)``;
+* quality ``q = mP``.
+
+``qdiv(n, d)`` divides a signed numerator by a positive denominator,
+truncates toward zero and saturates to [-32,767, 32,767]. The cell's offset
+then moves by one toward the stronger neighbour: ``p + 1`` if ``mL > mP``,
+else ``p - 1`` if ``mE > mP``, modulo 9,600. A cell whose ``mP`` stays below
+``THRESHOLD >> 1`` for four consecutive valid half-frames is dropped and
+``IRQ.CELL_LOST`` is raised.
+
+3.10 Kalman filter
+------------------
+
+The filter has a phase state ``phi`` (units of 1/256 decimated sample,
+signed 24 bits) and a frequency state ``omega`` (1/256 sample per half-frame,
+signed 24 bits). Once per valid half-frame with at least one cell, it fuses
+the cells' errors, weighted by quality:
+
+* ``d_i = wrap((p_i - TARGET_OFFSET) * 256 + et_i)``, wrapped into
+  [-4800 * 256, 4800 * 256);
+* ``zphi = qdiv32(sum q_i * d_i, sum q_i)`` and
+  ``zf = qdiv32(sum q_i * ef_i, sum q_i)``.
+
+It then runs a steady-state (fixed-gain) Kalman update:
+
+* predict: ``phi = phi + omega``;
+* innovation: ``nu = zphi - phi``;
+* update: ``phi = phi + (nu >>> KALMAN.PHASE_SHIFT)`` and
+  ``omega = omega + (nu >>> KALMAN.FREQ_SHIFT) + (zf >>> KALMAN.CFO_SHIFT)``.
+
+The update runs whether or not the loop is closed. Its outputs are sent only
+while ``CTRL.LOOP_ENABLE`` = 1:
+
+* DAC: ``dac = sat14(dac - (omega >>> KALMAN.DAC_SHIFT))``, range 0 to 16,383;
+* timer step: ``s = clamp(phi >>> 8, -8, 8)`` whole samples. When ``s`` is not
+  zero it is sent to the output timer and ``phi = phi - s * 256``.
+
+The held DAC word, the held step and the handshake toggle are core registers
+reset by ``rst_n`` only. With ``LOOP_ENABLE`` = 0, a write of ``DAC_MANUAL``
+sends that word with a step of 0. ``qdiv32`` is ``qdiv`` with saturation to
+24 bits.
+
+3.11 Output timer
+-----------------
+
+``output_timer`` counts ``rx_clk`` cycles in 10 ms frames (count 0 to
+307,199) and frames 0 to 99. ``frame_pulse`` is high for counts 0 to 63 of
+every frame and ``pps`` for counts 0 to 3,071 of frame 0. The boundary pulse
+to ``rx_capture`` is raised at counts 0 and 153,600.
+
+A new word from the Kalman filter arrives as held data with a toggle. The
+timer synchronizes the toggle (two stages), then loads ``dac_data`` from the
+held word and raises ``dac_load`` for the next ``rx_clk`` cycle. A non-zero
+step ``s`` is applied at the next half-frame boundary that is at least 128
+counts ahead: for ``s > 0`` the count holds for ``16 * s`` extra cycles
+before that boundary, for ``s < 0`` it skips ``16 * |s|`` counts before it.
+The half-frame that ends there therefore has ``9,600 + s`` decimated samples.
+On leaving reset the timer reloads ``dac_data`` from the held word.
+
+4. Search, tracking and the time base
+=====================================
+
+4.1 Time base
+-------------
+
+Offsets ``p`` (0 to 9,599) count decimated samples from a half-frame's mark.
+The output timer defines the marks, so offsets are measured against the
+local frame timing. ``base`` is the history address of the mark sample of the
+half-frame being processed.
+
+4.2 Boundary schedule
+---------------------
+
+Let mark ``M(k+1)`` end half-frame ``H(k)``. 160 samples after ``M(k+1)`` the
+cell manager starts the schedule on ``H(k)``:
+
+1. one tracking pass for each valid tracked cell, slot order 0 to 7;
+2. the Kalman update of section 3.10;
+3. a search of ``H(k)``, if one is pending or ``CTRL.SEARCH_AUTO`` = 1,
+   running to completion (1,800 passes at 16 lanes).
+
+The late tap of offset 9,599 reads sample ``base + 9,728``, which is stored
+before the schedule starts. At 12 lanes the search ends 2.8 ms after the
+mark, and the history holds 9,601 + 160 + 5,150 samples of the needed range
+within its 16,384, so no sample is overwritten while it can still be read.
+
+4.3 Search requests
+-------------------
+
+A write of 1 to ``SEARCH_CMD.START`` makes a search pending for the next
+schedule. A start written while a search is pending or running is ignored and
+sets ``IRQ.START_IGNORED``. ``search_cycles`` counts from the first history
+read of the search to its last lane result; it equals
+``3,686,400 / LANES`` plus the pipeline fill and drain, which is at most 128
+cycles.
+
+4.4 Timer steps
+---------------
+
+A step ``s`` sent during ``H(k)`` ends ``H(k)`` at ``9,600 + s`` samples
+(section 3.11). Offsets in ``H(k+1)`` are then smaller by ``s``. When the
+tracker and filter process ``H(k)``, they subtract ``s`` from every stored
+offset after the tracking passes, and ``s * 256`` from each cell's ``d_i``
+before fusion. Candidates promoted from the search of ``H(k)`` are corrected
+by ``s`` before they are stored.
+
+4.5 Broken half-frames
+----------------------
+
+A half-frame ``H(k)`` is valid when it holds exactly ``9,600 + s`` samples,
+no sample was dropped from its mark to the start of its schedule (which
+covers the 129 samples read past its end), and no receive-path or engine
+reset was asserted in that time. For a broken half-frame the schedule runs no
+tracking pass and no search, the filter only predicts, stored offsets are
+left as they are, and a pending search waits for the next valid half-frame.
+``HALF_FRAMES`` and ``BROKEN_FRAMES`` count both kinds.
+
+5. Latency from history address to lane
+=======================================
+
+The history address to lane accumulator path is five registers deep. The
+macros' built-in BIST multiplexer adds no logic to it.
+
+====  =====================================  ===================================
+Edge  Register                               Work in the cycle before it
+====  =====================================  ===================================
+0     ``history_bank`` row address           launch (reader's next-row logic)
+1     inside the SRAM                        address setup
+2     bank read-capture register             SRAM access, 6.5 ns slow corner
+3     rotator word stage                     route and 8:1 word select
+4     rotator sample stage                   4:1 sample select per lane
+5     lane accumulator                       sign multiply and add
+====  =====================================  ===================================
+
+The read stage has about 1.2 ns to spare after the 6.5 ns access, 5% derate,
+0.25 ns uncertainty and setup, so the capture registers stand at the macro
+pins. The macros need up to 0.99 ns of input hold at the slow corner and
+0.37 ns at the fast corner. Their clock pins are placed about 0.7 ns ahead of
+the flip-flops that drive and capture them, which the inputs' small setup
+absorbs and which also helps the read stage.
+
+6. Memories
+===========
+
+6.1 Macros
+----------
+
+Every memory is a kit macro behind a wrapper that ties ``A_DLY`` to 1 and the
+bit masks to all ones.
+
+==================  ==================================  ===================
+Memory              Macro                               Size (um)
+==================  ==================================  ===================
+History, 8 banks    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34
+Cell state          ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78
+Peak trace          ``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34
+==================  ==================================  ===================
+
+6.2 Peak trace
+--------------
+
+Words 0 to 479 are bins, 480 to 487 candidates, 488 the search count, 489
+the last ``search_cycles``; 490 to 511 are written as zero at the end of a
+search. Contents are undefined until the first search after ``rst_n`` or a
+BIST run has ended.
+
+6.3 Cell state
+--------------
+
+Rows 0 to 7 hold the tracked cells, rows 8 to 15 the candidates of the last
+search, row 16 and 17 the Kalman filter's ``phi`` and ``omega``. Rows 18 to 31
+are free for the host. Rows 32 to 255 hold the sample capture: when
+``CTRL.CAPTURE_ARM`` is written to 1, the first 448 decimator outputs after
+the next mark (16-bit I and Q, ahead of the AGC) are written there, sample
+``n`` to row ``32 + (n >> 1)``, even samples in bits [31:0] and odd ones in
+bits [63:32], each as ``{I[15:0], Q[15:0]}``. ``STATUS.CAPTURE_DONE`` is set
+when the last one is written, and ``CAPTURE_ARM`` then reads 0. A capture
+serves bring-up and the bit-exact check of the decimator from the pins. After ``rst_n`` and after each BIST run the engine
+writes rows 0 to 17 to zero when it next leaves engine reset, before its
+first schedule, and then sets ``STATUS.STATE_READY``. The row formats are in
+``doc/interface.rst``.
+
+7. Test
+=======
+
+7.1 Scan
+--------
+
+Scan flip-flops replace every flip-flop after the floorplan. Four chains are
+stitched by location after global placement, with lengths within 5% of each
+other. Falling-edge (inverted-clock) flip-flops lead their chain, and a
+lockup latch stands wherever a chain passes between clock trees. No chain
+ends on a synchronizer's first stage. Each ``scan_out`` is gated by
+``scan_en``, so it is 0 in ``func`` and ``bist``.
+
+7.2 Memory BIST
+---------------
+
+One ``mbist_controller`` runs March C- on all ten macros together through
+their BIST ports: up(w0); up(r0, w1); up(r1, w0); down(r0, w1);
+down(r1, w0); down(r0). On 512 addresses this is 5,120 operations, one per
+cycle. The data background is ``0x5555...`` for 0 and its inverse for 1.
+
+The controller drives the ten collars over a registered broadcast bus. Each
+collar adds one register stage, masks addresses beyond its macro's depth
+(rows 256 to 511 for the cell-state macro), holds the memory enables low for
+one cycle on each side of an ``A_BIST_EN`` change, compares read data with the
+expected background, and keeps a sticky fail bit. The diagnostic option
+``BIST_CTRL.DIAG`` inverts the expected data of the macro selected by
+``BIST_CTRL.DIAG_SEL``, which must then report fail.
+
+A BIST start is accepted only while ``CTRL.ENGINE_RESET`` = 1 and
+``BIST_CTRL.ENABLE`` = 1. ``BIST_CYCLES`` counts from the start to done; the
+bound is 8,000 cycles.
+
+8. Floorplan
+============
+
+8.1 Die and core
+----------------
+
+The south edge holds the 29 pads of the inherited board: 8 data, clock and
+frame strobe of the transceiver, 15 DAC pads and two I/O supply pairs. With
+80 um pads, 180 um corners and bond pads outside the ring, that edge sets the
+die at about 3,000 um and the core at about 2,240 um wide. The core height is
+set so that the synthesized standard-cell area, flip-flops counted as scan
+flip-flops, plus the macro area is 54% of the core (about 1,600 um for
+0.56 mm2 of cells). Macros keep their pin edge horizontal (N or FS only).
+
+8.2 Regions
+-----------
+
+=============  ====================================================
+Region         Contents
+=============  ====================================================
+South band     ``rx_capture`` beside the rx pads, ``sample_fifo``,
+(about 200 um) ``decimator``, ``agc``, ``output_timer`` at the
+               south-east beside the DAC pads
+History block  two columns of four 512 x 64 banks against the west
+(about 1,000   and east core edges, in facing pairs, each pair's pins
+um)            facing a 100 um bank channel with the capture
+               registers, write staging and BIST collars
+Central        ``history_reader``, ``window_rotator``,
+channel        ``reference_sequencer`` and the lanes
+(about 670 um)
+North band     ``cell_manager``, ``tracker``, ``kalman_filter``,
+               ``peak_detector``, ``register_file``,
+               ``mbist_controller``, cell-state and trace macros on
+               the north edge, pins facing south
+=============  ====================================================
+
+The Kalman filter sits north of the macro field while the DAC pads are south.
+Its word crosses to ``output_timer`` as held data with a toggle, so the long
+route carries a crossing bounded by one ``rx_clk`` period and not a 115 MHz
+path.
+
+8.3 Routing and power
+---------------------
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 stripes over the
+macros (crossing their Metal4 supply pins), TopMetal1 and TopMetal2 straps,
+and a ring on the top metals fed by the six core supply pairs. Static IR drop
+stays within 3% of each rail.
