@@ -1,0 +1,100 @@
+# ==========================================================================
+# tools.mk  Synthesis, equivalence, simulation and layout commands
+# ==========================================================================
+
+KIT      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BUILD    ?= build
+TOP      := polcalock_chip
+RTL_PKG  := $(wildcard rtl/*_pkg.sv)
+RTL      ?= $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+            RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+SYNTH         := gatesyn
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/polcalock.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(wildcard rtl/*.svh) $(wildcard constraints/*)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	tail -1 $(SYNTH_DIR)/cell_counts.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ==========================================================================
+# Equivalence
+# ==========================================================================
+
+# eqcheck refuses paths through a link, so it runs in the real folder with
+# its inputs one level below.
+EQCHECK     := eqcheck
+EQCHECK_DIR  = $(realpath $(BUILD))/eqcheck
+
+.PHONY: eqcheck
+eqcheck: $(SYNTH_NETLIST)
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	cp -r $(SYNTH_DIR)/polcalock.v $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes \
+		$(SYNTH_DIR)/hints $(EQCHECK_DIR)/in/
+	python3 tools/eqcheck_job.py --hints in/hints --findings $(SYNTH_DIR)/reference.findings \
+		-o $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
+
+# A scanned netlist, such as the layout's: make eqcheck-scan NETLIST=FILE
+NETLIST ?= $(BUILD)/layout/final.v
+EQCHECK_SCAN_DIR = $(realpath $(BUILD))/eqcheck_scan
+
+.PHONY: eqcheck-scan
+eqcheck-scan:
+	rm -rf $(EQCHECK_SCAN_DIR)
+	mkdir -p $(EQCHECK_SCAN_DIR)/in
+	$(SYNTH) ref --top $(TOP) -I rtl --remove-port scan_out \
+		--lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--lib $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+		$(foreach macro,$(MACROS),--lib $(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+		--findings $(EQCHECK_SCAN_DIR)/reference.findings -o $(EQCHECK_SCAN_DIR)/in/reference.v $(RTL)
+	cd $(EQCHECK_SCAN_DIR) && python3 $(CURDIR)/tools/eqcheck_job.py --scan --remove-port scan_out \
+		--copy-from $(abspath $(NETLIST)) --netlist in/netlist.v --findings reference.findings
+	cd $(EQCHECK_SCAN_DIR) && $(EQCHECK) --config job.yaml
+
+# ==========================================================================
+# Simulation
+# ==========================================================================
+
+SIMULATOR   := poppy
+BENCH_TOP   ?= polcalock_tb
+BENCH_PKG   := $(wildcard tb/*_pkg.sv)
+BENCH       ?= $(BENCH_PKG) $(filter-out $(BENCH_PKG),$(sort $(wildcard tb/*.sv)))
+SEED        ?= 1
+PLUSARGS    ?=
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: sim sim-gates
+sim:
+	$(SIMULATOR) sim -DFUNCTIONAL -I rtl -I tb $(CELL_MODELS) $(SRAM_MODELS) $(RTL) $(BENCH) \
+		--top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
+
+sim-gates: $(SYNTH_NETLIST)
+	$(SIMULATOR) sim -DFUNCTIONAL -nospecify -I rtl -I tb $(CELL_MODELS) $(SRAM_MODELS) \
+		$(RTL_PKG) $(SYNTH_NETLIST) $(BENCH) --top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
+
+# ==========================================================================
+# Layout
+# ==========================================================================
+
+# Each flow stage runs as $(LAYOUT_RUN) SCRIPT. The stock flow takes the
+# same tool as OPENROAD_EXE, with the netlist above as SYNTH_NETLIST_FILES.
+LAYOUT_TOOL := laypnr
+LAYOUT_RUN  := $(LAYOUT_TOOL) -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
