@@ -1,0 +1,29 @@
+# ==========================================================================
+# func.sdc  Functional mode of polcalock_chip
+# ==========================================================================
+
+# The folder of this file, unless POLCALOCK_CONSTRAINTS names another
+if {[info exists ::env(POLCALOCK_CONSTRAINTS)]} {
+    set constraints $::env(POLCALOCK_CONSTRAINTS)
+} else {
+    set constraints [file dirname [info script]]
+}
+
+source $constraints/clocks_func.tcl
+
+# Test mode off, so the clock muxes pass rx_clk and spi_sclk.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift off, so every flip-flop takes its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# The board holds the scan inputs low outside test, and only the chains
+# read them.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+source $constraints/board.tcl
+source $constraints/transceiver.tcl
+source $constraints/dac.tcl
+source $constraints/spi.tcl
+source $constraints/host.tcl
+source $constraints/crossings.tcl
