@@ -5,7 +5,7 @@
 package polcalock_pkg;
 
   // Correlator size
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int TAPS = 128;
   localparam int HALF_TAPS = 64;
 

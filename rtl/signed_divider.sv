@@ -1,0 +1,77 @@
+// ==========================================================================
+// signed_divider.sv  Serial signed divider with saturated quotient
+// ==========================================================================
+
+module signed_divider #(
+  parameter int NUMERATOR_WIDTH   = 32,
+  parameter int DENOMINATOR_WIDTH = 24,
+  parameter int QUOTIENT_WIDTH    = 16
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  input  logic                                start,
+  input  logic signed [NUMERATOR_WIDTH-1:0]   numerator,
+  input  logic        [DENOMINATOR_WIDTH-1:0] denominator,
+
+  output logic                                done,
+  output logic signed [QUOTIENT_WIDTH-1:0]    quotient
+);
+
+  localparam int COUNT_WIDTH = $clog2(NUMERATOR_WIDTH + 1);
+  localparam logic [QUOTIENT_WIDTH-1:0] LIMIT = {1'b0, {(QUOTIENT_WIDTH - 1){1'b1}}};
+
+  logic [NUMERATOR_WIDTH-1:0]   dividend;
+  logic [DENOMINATOR_WIDTH-1:0] divisor;
+  logic [DENOMINATOR_WIDTH-1:0] remainder;
+  logic [COUNT_WIDTH-1:0]       count;
+  logic                         negative;
+  logic                         busy;
+
+  logic [DENOMINATOR_WIDTH:0]   shifted;
+  logic [DENOMINATOR_WIDTH+1:0] trial;
+  logic                         fits;
+  logic                         overflow;
+  logic [QUOTIENT_WIDTH-1:0]    limited;
+
+  // Restoring step
+  assign shifted = {remainder, dividend[NUMERATOR_WIDTH-1]};
+  assign trial = {1'b0, shifted} - {2'b00, divisor};
+  assign fits = !trial[DENOMINATOR_WIDTH+1];
+
+  // Saturation
+  assign overflow = |dividend[NUMERATOR_WIDTH-1:QUOTIENT_WIDTH-1];
+  assign limited = overflow ? LIMIT : dividend[QUOTIENT_WIDTH-1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dividend <= '0;
+      divisor <= '0;
+      remainder <= '0;
+      count <= '0;
+      negative <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      quotient <= '0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        negative <= numerator[NUMERATOR_WIDTH-1];
+        dividend <= numerator[NUMERATOR_WIDTH-1] ? -numerator : numerator;
+        divisor <= denominator;
+        remainder <= '0;
+        count <= COUNT_WIDTH'(NUMERATOR_WIDTH);
+        busy <= 1'b1;
+      end else if (busy && count != '0) begin
+        remainder <= fits ? trial[DENOMINATOR_WIDTH-1:0] : shifted[DENOMINATOR_WIDTH-1:0];
+        dividend <= {dividend[NUMERATOR_WIDTH-2:0], fits};
+        count <= count - 1'b1;
+      end else if (busy) begin
+        quotient <= negative ? -limited : limited;
+        busy <= 1'b0;
+        done <= 1'b1;
+      end
+    end
+  end
+
+endmodule
