@@ -1,0 +1,115 @@
+# ==========================================================================
+# Makefile  Build of polcalock from RTL to placed layout
+# ==========================================================================
+
+include tools/tools.mk
+
+OPENROAD ?= openroad
+PYTHON   ?= python3
+
+LAYOUT_DIR     := $(BUILD)/layout
+LOG_DIR        := $(LAYOUT_DIR)/logs
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC     ?= constraints/func.sdc
+export LAYOUT_NETLIST LAYOUT_SDC
+
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.tcl constraints/*.sdc))
+
+.PHONY: layout floorplan scan pdn place stitch dplace picture \
+        check-floorplan check-floorplan-fault clean-layout FORCE
+
+.DEFAULT_GOAL := layout
+layout: dplace
+
+# ==========================================================================
+# Stages
+# ==========================================================================
+
+# Each stage runs again when the content of its inputs changes, not their
+# dates: its hash file is written anew only when the hash differs.
+define input_hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sed 's/ .*//' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run a stage script, keep its log and print its report and runtime
+define run_stage
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	$(LAYOUT_RUN) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/$(2).log
+	@sed -n '/^=== /,$$p' $(LOG_DIR)/$(2).log
+	@grep -h "GPL-1019\|GRT-9011" $(LOG_DIR)/$(2).log || true
+endef
+
+$(LAYOUT_DIR)/1_floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(LAYOUT_NETLIST) FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.hash
+	$(call run_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/2_scan.hash: flow/scan_insert.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/2_scan.hash
+	$(call run_stage,flow/scan_insert.tcl,2_scan)
+
+$(LAYOUT_DIR)/3_pdn.hash: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/2_scan.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/3_pdn.hash
+	$(call run_stage,flow/pdn.tcl,3_pdn)
+
+$(LAYOUT_DIR)/4_place.hash: flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/3_pdn.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.hash
+	$(call run_stage,flow/place.tcl,4_place)
+
+$(LAYOUT_DIR)/5_stitch.hash: flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/4_place.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/5_stitch.odb: $(LAYOUT_DIR)/5_stitch.hash
+	$(call run_stage,flow/scan_stitch.tcl,5_stitch)
+
+$(LAYOUT_DIR)/6_detail_place.hash: flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/5_stitch.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/6_detail_place.hash
+	$(call run_stage,flow/detail_place.tcl,6_detail_place)
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan:      $(LAYOUT_DIR)/2_scan.odb
+pdn:       $(LAYOUT_DIR)/3_pdn.odb
+place:     $(LAYOUT_DIR)/4_place.odb
+stitch:    $(LAYOUT_DIR)/5_stitch.odb
+dplace:    $(LAYOUT_DIR)/6_detail_place.odb
+
+# ==========================================================================
+# Picture and checks
+# ==========================================================================
+
+$(LAYOUT_DIR)/picture.hash: flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(input_hash)
+doc/layout.png: $(LAYOUT_DIR)/picture.hash
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+picture: doc/layout.png
+
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
+
+check-floorplan: $(LAYOUT_DIR)/6_detail_place.odb
+	$(FLOORPLAN_CHECK) --floorplan $(LAYOUT_DIR)/2_scan.def \
+		--placed $(LAYOUT_DIR)/6_detail_place.def --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# A macro turned to E and chains 10% apart must both be caught.
+FAULT_CASE := tests/cases/floorplan
+check-floorplan-fault:
+	@mkdir -p $(LOG_DIR)
+	@if $(FLOORPLAN_CHECK) --floorplan $(FAULT_CASE)/placed.def --placed $(FAULT_CASE)/placed.def \
+		--chains $(FAULT_CASE)/scan_chains.txt > $(LOG_DIR)/floorplan_fault.log 2>&1; then \
+		cat $(LOG_DIR)/floorplan_fault.log; echo "the check passed a faulty floorplan"; exit 1; fi
+	grep "FAIL orientation" $(LOG_DIR)/floorplan_fault.log
+	grep "FAIL chain_lengths" $(LOG_DIR)/floorplan_fault.log
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
+
+FORCE:
