@@ -65,21 +65,28 @@
     "top": "polcalock_tb",
     "files": [
       "tb/polcalock_tb_pkg.sv",
-      "tb/output_monitor.sv",
-      "tb/polcalock_tb.sv",
+      "tb/spi_host.sv",
       "tb/rx_source.sv",
-      "tb/spi_host.sv"
-    ],
-    "inc": [
-      "tb"
+      "tb/output_monitor.sv",
+      "tb/polcalock_tb.sv"
     ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=boundary",
+      "+test=bist",
+      "+test=bist_diag +seed=3",
+      "+test=bist_diag +seed=8",
+      "+test=reset_chip",
+      "+test=reset_rx",
+      "+test=reset_engine",
+      "+test=spi_abort"
+    ],
+    "timescale": "1ns/1ps",
+    "inc": []
   },
   "spec": "doc/specification.rst",
   "model": "model/polcalock_model.py",

@@ -248,6 +248,7 @@ and on product width).
 * The stage output is the accumulator saturated to 16 bits (range bound
   32,767 or -32,768).
 
+Engine reset clears the delay lines, so the decimator restarts from zeros.
 Tap k multiplies the k-th most recent input, so
 ``y[n] = sum_k c[k] * x[n-k]`` in the order given. A stage computes an output
 after every F-th input (F its factor). The coefficients are symmetric
@@ -271,13 +272,15 @@ The AGC scales the 16-bit decimator output to the stored 8-bit samples.
 * Gain is applied from the sample that carries a mark, so it is constant
   within a half-frame.
 * Estimate: ``m`` is the sum of ``|sI| + |sQ|`` over the first 8,192 output
-  samples after each mark. At the next mark, with ``mean = m >> 13``:
+  samples of each half-frame, the mark sample included. At the next mark, with ``mean = m >> 13``:
   ``g = g - (g >> 3)`` if ``mean > 48``; ``g = g + (g >> 3) + 1`` if
   ``mean < 32``; ``g`` unchanged otherwise; then clamped to [16, 4095]. A
   half-frame with fewer than 8,192 samples leaves ``g`` unchanged, and so does
   the first mark after engine reset, which has no estimate before it.
 * ``AGC_CTRL.FREEZE`` = 1 holds ``g``. A write of ``AGC_GAIN`` sets ``g`` at
-  the next mark. Reset value: 256.
+  the next mark, unclamped, and takes precedence over FREEZE and the update
+  there. A write in the cycle of a mark waits for the following mark. FREEZE
+  is sampled at the mark. Reset value: 256.
 
 3.5 History
 -----------
@@ -413,13 +416,18 @@ every frame and ``pps`` for counts 0 to 3,071 of frame 0. The boundary pulse
 to ``rx_capture`` is raised at counts 0 and 153,600.
 
 A new word from the Kalman filter arrives as held data with a toggle. The
-timer synchronizes the toggle (two stages), then loads ``dac_data`` from the
-held word and raises ``dac_load`` for the next ``rx_clk`` cycle. A non-zero
-step ``s`` is applied at the next half-frame boundary that is at least 128
-counts ahead: for ``s > 0`` the count holds for ``16 * s`` extra cycles
-before that boundary, for ``s < 0`` it skips ``16 * |s|`` counts before it.
-The half-frame that ends there therefore has ``9,600 + s`` decimated samples.
-On leaving reset the timer reloads ``dac_data`` from the held word.
+timer synchronizes the toggle (two stages) and loads ``dac_data`` from the
+held word at the third ``rx_clk`` edge after the toggle changes, and
+``dac_load`` is high for the cycle after ``dac_data`` changes. A non-zero step
+``s`` (clamped to 8 samples either way) is applied at the next half-frame
+boundary ``B`` whose count ``B - 129`` has not yet been reached when the word
+is loaded: for ``s > 0`` the count holds at ``B - 128`` for ``16 * s`` extra
+cycles, and for ``s < 0`` it jumps from ``B - 129`` to
+``B - 128 + 16 * |s|``. The half-frame that ends at ``B`` therefore has
+``9,600 + s`` decimated samples, and the pulses keep their width. A word with
+a step of 0 leaves a waiting step in place. On leaving reset the timer
+reloads ``dac_data`` from the held word, raises ``dac_load`` and applies no
+step.
 
 4. Search, tracking and the time base
 =====================================
@@ -475,8 +483,12 @@ A half-frame ``H(k)`` is valid when it holds exactly ``9,600 + s`` samples,
 no sample was dropped from its mark to the start of its schedule (which
 covers the 129 samples read past its end), and no receive-path or engine
 reset was asserted in that time. For a broken half-frame the schedule runs no
-tracking pass and no search, the filter only predicts, stored offsets are
-left as they are, and a pending search waits for the next valid half-frame.
+tracking pass and no search, the filter only predicts, and a pending search
+waits for the next valid half-frame. A step that was sent in it still moves
+the stored offsets, since the output timer applies it regardless. A mark
+that arrives while the previous half-frame still waits for its 160 samples
+makes that half-frame broken, and so does a schedule that would begin before
+``STATUS.STATE_READY``.
 ``HALF_FRAMES`` and ``BROKEN_FRAMES`` count both kinds.
 
 5. Latency from history address to lane

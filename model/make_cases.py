@@ -50,7 +50,7 @@ CASES = {
     "noise": {
         "description": "noise and a DC offset without a cell",
         "cells": [],
-        "dc": (36.0, -20.0),
+        "dc": (40.0, -20.0),
         "seed": 3,
         "host_tracked": False,
         "track_enable": True,

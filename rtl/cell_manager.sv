@@ -93,6 +93,7 @@ module cell_manager
 
   // BIST port
   input  logic                          bist_enable,
+  input  logic                          engine_hold,
   input  logic                          bist_block,
   input  logic                          bist_men,
   input  logic                          bist_wen,
@@ -831,6 +832,7 @@ module cell_manager
     .state_clear_request (state_clear_request),
     .bist_enable         (bist_enable),
     .bist_block          (bist_block),
+    .engine_hold         (engine_hold),
     .state_ready         (state_ready),
     .state_clear_done    (state_clear_done),
     .manager_req         (manager_req),

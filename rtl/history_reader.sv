@@ -5,18 +5,18 @@
 module history_reader
   import polcalock_pkg::*;
 (
-  input  logic                          clk,
-  input  logic                          rst_n,
+  input  logic                                  clk,
+  input  logic                                  rst_n,
 
   // Pass start
-  input  logic                          pass_start,
-  input  logic [HISTORY_ADDR_WIDTH-1:0] pass_addr,
+  input  logic                                  pass_start,
+  input  logic [HISTORY_ADDR_WIDTH-1:0]         pass_addr,
 
   // Bank requests and rotator selects for the next cycle
-  output logic [BANKS-1:0]              read_next,
-  output logic [BANKS*BANK_ROW_WIDTH-1:0] read_row_next,
-  output logic [2:0]                    word_select,
-  output logic [1:0]                    sample_select
+  output logic [BANKS-1:0]                      read_next,
+  output logic [BANKS*BANK_ROW_WIDTH-1:0]       read_row_next,
+  output logic [2:0]                            word_select,
+  output logic [1:0]                            sample_select
 );
 
   localparam int WINDOW_WORDS = (LANES + 6) / 4;

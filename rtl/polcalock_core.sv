@@ -261,6 +261,11 @@ module polcalock_core
     .result_tag      (result_tag)
   );
 
+  // The reader presents tap 0 in the cycle of pass_start, and the lanes take
+  // it at the fifth edge after the bank address register (edge 0), so the
+  // lane controls must follow pass_start by exactly five cycles.
+  assert property (@(posedge clk) disable iff (!engine_rst_n) tap_first == $past(pass_start, 5));
+
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     correlator_lane u_lane (
       .clk             (clk),
@@ -455,6 +460,7 @@ module polcalock_core
     .state_ready         (state_ready),
     .state_clear_done    (),
     .bist_enable         (bist_enable),
+    .engine_hold         (ctrl_engine_reset),
     .bist_block          (bist_block[8]),
     .bist_men            (bist_men[8]),
     .bist_wen            (bist_wen[8]),

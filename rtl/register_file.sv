@@ -596,7 +596,8 @@ module register_file
 
   // Requested once after rst_n and at every BIST start, so STATE_READY
   // falls while the run overwrites the rows. The cell manager holds the
-  // request and clears only once the macros are back in functional mode.
+  // request and clears only once the macros are back in functional mode
+  // and the engine is released.
   logic powered_q;
   logic clear_request_q;
 

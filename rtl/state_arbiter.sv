@@ -10,6 +10,7 @@ module state_arbiter (
   input  logic        state_clear_request,
   input  logic        bist_enable,
   input  logic        bist_block,
+  input  logic        engine_hold,
   output logic        state_ready,
   output logic        state_clear_done,
 
@@ -70,8 +71,8 @@ module state_arbiter (
   logic       clear_grant;
 
   // The clear waits while the macro is in BIST mode, where functional
-  // writes would be lost.
-  assign clear_req = clear_pending && !bist_enable && !bist_block;
+  // writes would be lost, and while the host holds the engine in reset.
+  assign clear_req = clear_pending && !bist_enable && !bist_block && !engine_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

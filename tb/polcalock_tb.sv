@@ -1,0 +1,1014 @@
+// ==========================================================================
+// polcalock_tb.sv  Self-checking chip testbench of Polcalock-NLS
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module polcalock_tb;
+
+  import polcalock_tb_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Pads
+  // ------------------------------------------------------------------------
+  logic        rx_clk = 1'b0;
+  logic        rx_frame;
+  logic [7:0]  rx_data;
+  logic [13:0] dac_data;
+  logic        dac_load;
+  logic        frame_pulse;
+  logic        pps;
+  logic        core_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        spi_sclk;
+  logic        spi_cs_n;
+  logic        spi_mosi;
+  logic        spi_miso;
+  logic        irq;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [3:0]  scan_in = 4'h0;
+  logic [3:0]  scan_out;
+
+  polcalock_chip dut (
+    .rx_clk      (rx_clk),
+    .rx_frame    (rx_frame),
+    .rx_data     (rx_data),
+    .dac_data    (dac_data),
+    .dac_load    (dac_load),
+    .frame_pulse (frame_pulse),
+    .pps         (pps),
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .irq         (irq),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  spi_host u_spi (
+    .spi_sclk (spi_sclk),
+    .spi_cs_n (spi_cs_n),
+    .spi_mosi (spi_mosi),
+    .spi_miso (spi_miso)
+  );
+
+  rx_source u_rx (
+    .rx_clk      (rx_clk),
+    .rst_n       (rst_n),
+    .frame_pulse (frame_pulse),
+    .rx_frame    (rx_frame),
+    .rx_data     (rx_data)
+  );
+
+  output_monitor u_monitor (
+    .rx_clk      (rx_clk),
+    .rst_n       (rst_n),
+    .frame_pulse (frame_pulse),
+    .pps         (pps),
+    .dac_data    (dac_data),
+    .dac_load    (dac_load)
+  );
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+  // Half periods are constants, so that the simulator can schedule
+  // without zero delays. The core clock alternates 4.347 and 4.348 ns.
+  localparam real CORE_PERIOD = 8.695;
+
+  initial begin
+    #(1.3);
+    forever begin
+      #(4.347) core_clk = ~core_clk;
+      #(4.348) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(5.1);
+    forever #(16.276) rx_clk = ~rx_clk;
+  end
+
+  // ------------------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------------------
+  string  test_name = "workload";
+  string  case_name = "workload";
+  int     seed = 1;
+  int     lanes = 0;
+  bit     reset_done = 1'b0;
+
+  // Expected results of the case, with one spare bit that flags a missing line
+  logic [32:0] expected_capture [CAPTURE_SAMPLES];
+  logic [12:0] expected_gain [8];
+  logic [32:0] expected_trace [512];
+  logic [32:0] trace_mask [512];
+  logic [64:0] expected_cells [64];
+  logic [64:0] cells_mask [64];
+  logic [32:0] expected_kalman [8];
+
+  // ------------------------------------------------------------------------
+  // Pins that never move in function mode
+  // ------------------------------------------------------------------------
+  always @(scan_out)
+    if (reset_done && scan_out !== 4'h0)
+      fail($sformatf("scan_out is %b while scan_en is 0", scan_out));
+
+  // ========================================================================
+  // Case files
+  // ========================================================================
+  function automatic string case_path(input string file);
+    return {"tests/cases/", case_name, "/", file};
+  endfunction
+
+  task automatic load_case();
+    u_rx.load(case_path("stimulus.hex"));
+
+    foreach (expected_capture[n]) expected_capture[n] = {1'b1, 32'h0};
+    foreach (expected_gain[n])    expected_gain[n] = {1'b1, 12'h0};
+    foreach (expected_trace[n])   expected_trace[n] = {1'b1, 32'h0};
+    foreach (trace_mask[n])       trace_mask[n] = {1'b1, 32'h0};
+    foreach (expected_cells[n])   expected_cells[n] = {1'b1, 64'h0};
+    foreach (cells_mask[n])       cells_mask[n] = {1'b1, 64'h0};
+    foreach (expected_kalman[n])  expected_kalman[n] = {1'b1, 32'h0};
+
+    $readmemh(case_path("expected_capture.hex"), expected_capture);
+    $readmemh(case_path("expected_gain.hex"), expected_gain);
+    $readmemh(case_path("expected_trace.hex"), expected_trace);
+    $readmemh(case_path("expected_trace_mask.hex"), trace_mask);
+    $readmemh(case_path("expected_cells.hex"), expected_cells);
+    $readmemh(case_path("expected_cells_mask.hex"), cells_mask);
+    $readmemh(case_path("expected_kalman.hex"), expected_kalman);
+
+    foreach (expected_capture[n])
+      if (expected_capture[n][32]) begin fail("expected_capture.hex is short"); break; end
+    foreach (expected_gain[n])
+      if (expected_gain[n][12]) begin fail("expected_gain.hex is short"); break; end
+    foreach (expected_trace[n])
+      if (expected_trace[n][32] || trace_mask[n][32]) begin fail("expected_trace files are short"); break; end
+    foreach (expected_cells[n])
+      if (expected_cells[n][64] || cells_mask[n][64]) begin fail("expected_cells files are short"); break; end
+    foreach (expected_kalman[n])
+      if (expected_kalman[n][32]) begin fail("expected_kalman.hex is short"); break; end
+  endtask
+
+  // Row 0 to 15 of record k, the cell state after the schedule of half-frame k
+  function automatic logic [63:0] cell_row(input int record, input int row);
+    return expected_cells[16 * record + row][63:0];
+  endfunction
+
+  function automatic logic [63:0] cell_row_mask(input int record, input int row);
+    return cells_mask[16 * record + row][63:0];
+  endfunction
+
+  // ========================================================================
+  // Register access
+  // ========================================================================
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    u_spi.read(address, data, status);
+    if (status !== SPI_OK)
+      fail($sformatf("read 0x%04h returned status 0x%02h, not OK", address, status));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                    what, address, data, expected, mask));
+  endtask
+
+  task automatic expect_status(input logic [15:0] address, input logic [7:0] expected, input string what);
+    logic [31:0] data;
+    logic [7:0]  status;
+    u_spi.read(address, data, status);
+    check(status == expected,
+          $sformatf("%s: read 0x%04h returned status 0x%02h, expected 0x%02h",
+                    what, address, status, expected));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    u_spi.write(address, data);
+  endtask
+
+  task automatic write_row(input int row, input logic [63:0] value);
+    write_register(STATE_WINDOW + 16'(2 * row), value[31:0]);
+    write_register(STATE_WINDOW + 16'(2 * row + 1), value[63:32]);
+  endtask
+
+  task automatic read_row(input int row, output logic [63:0] value);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_register(STATE_WINDOW + 16'(2 * row), low);
+    read_register(STATE_WINDOW + 16'(2 * row + 1), high);
+    value = {high, low};
+  endtask
+
+  task automatic expect_row(input int row, input logic [63:0] expected, input logic [63:0] mask,
+                            input string what);
+    logic [63:0] value;
+    read_row(row, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: cell-state row %0d reads 0x%016h, expected 0x%016h under mask 0x%016h",
+                    what, row, value, expected, mask));
+  endtask
+
+  // Polls one STATUS bit, each poll being one 7.3 us read
+  task automatic wait_status(input int field, input bit value, input int polls, input string what);
+    logic [31:0] data;
+    for (int n = 0; n < polls; n++) begin
+      read_register(REG_STATUS, data);
+      if (data[field] == value)
+        return;
+    end
+    fail($sformatf("%s: STATUS[%0d] not %0d after %0d polls", what, field, value, polls));
+  endtask
+
+  // Tracked-cell row as the host writes it
+  function automatic logic [63:0] host_row(input int root, input int offset);
+    return 64'(offset) | (64'(root) << 14) | (64'h1 << 16);
+  endfunction
+
+  // ========================================================================
+  // Time base
+  // ========================================================================
+  // Rises are counted by the transceiver model. Mark k is the half-frame
+  // boundary k of the output timer, k = 0 being the first after rst_n.
+  function automatic longint mark_rise(input int k);
+    return u_rx.mark_rise + longint'(k) * HALF_FRAME_RISES;
+  endfunction
+
+  task automatic wait_rise(input longint rise);
+    while (u_rx.rise_count < rise)
+      @(posedge rx_clk);
+  endtask
+
+  // A write takes effect on its last data bit, 5.55 us after chip select
+  localparam longint WRITE_RISES = 171;
+
+  task automatic write_at(input longint rise, input logic [15:0] address, input logic [31:0] data);
+    if (u_rx.rise_count > rise - WRITE_RISES)
+      fail($sformatf("write of 0x%04h could not be timed for rise %0d", address, rise));
+    wait_rise(rise - WRITE_RISES);
+    write_register(address, data);
+  endtask
+
+  // ========================================================================
+  // Bring-up
+  // ========================================================================
+  // The first transfer starts 20 ns after rst_n rises.
+  task automatic power_on();
+    rst_n = 1'b0;
+    u_rx.relearn();
+    #(500.0);
+    rst_n = 1'b1;
+    reset_done = 1'b1;
+    #(20.0);
+    expect_register(REG_ID, ID_VALUE, '1, "first transfer after rst_n");
+    wait_aligned();
+  endtask
+
+  task automatic wait_aligned();
+    for (int n = 0; n < 64 && u_rx.learning; n++)
+      @(posedge rx_clk);
+    if (u_rx.learning) begin
+      fail("no frame_pulse after reset release, the stimulus cannot be aligned");
+      finish_run();
+    end
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    read_register(REG_CONFIG, data);
+    lanes = int'(data[7:0]);
+    check(data[15:8] == 8'd10, $sformatf("CONFIG reports %0d macros, not 10", data[15:8]));
+    check(lanes inside {12, 15, 16, 20, 24}, $sformatf("CONFIG reports %0d lanes", lanes));
+    if (!(lanes inside {12, 15, 16, 20, 24}))
+      lanes = 16;
+  endtask
+
+  // Soft resets released, then the engine's clear of rows 0 to 17
+  task automatic release_engine(input logic [31:0] control);
+    write_register(REG_CTRL, control);
+    wait_status(STATUS_STATE_READY, 1'b1, 20, "cell state cleared after engine release");
+    expect_register(REG_STATUS, 32'h0, 32'h3, "both soft resets released");
+  endtask
+
+  task automatic load_host_rows();
+    if (case_name == "workload") begin
+      write_row(0, host_row(0, 832));
+      write_row(1, host_row(1, 3000));
+      write_row(2, host_row(2, 7000));
+    end
+  endtask
+
+  // ========================================================================
+  // Reset values
+  // ========================================================================
+  task automatic check_reset_values(input string what);
+    expect_register(REG_ID, ID_VALUE, '1, what);
+    expect_register(REG_CTRL, CTRL_RESET_VALUE, '1, what);
+    expect_register(REG_STATUS, 32'h3, 32'h1FF, what);
+    expect_register(REG_IRQ_ENABLE, 32'h0, '1, what);
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, '1, what);
+    expect_register(REG_DAC_WORD, DAC_MID_SCALE, '1, what);
+    expect_register(REG_DAC_MANUAL, DAC_MID_SCALE, '1, what);
+    expect_register(REG_TARGET_OFFSET, TARGET_RESET, '1, what);
+    expect_register(REG_KALMAN, KALMAN_RESET, '1, what);
+    expect_register(REG_AGC_CTRL, 32'h0, '1, what);
+    expect_register(REG_SPI_DROPS, 32'h0, '1, what);
+    expect_register(REG_BIST_CTRL, 32'h0, '1, what);
+    expect_register(REG_BIST_STATUS, 32'h0, '1, what);
+    expect_register(REG_BIST_CYCLES, 32'h0, '1, what);
+    read_lanes();
+
+    // Samples may arrive and be dropped while the receive path is held
+    expect_register(REG_IRQ_STATUS, 32'h0, ~(32'h1 << IRQ_SAMPLE_DROP), what);
+    check(irq === 1'b0, {what, ": irq high with every interrupt disabled"});
+
+    // Engine-owned registers and both windows answer RESET
+    expect_status(REG_SEARCH_CYCLES, SPI_RESET, what);
+    expect_status(REG_SEARCH_COUNT, SPI_RESET, what);
+    expect_status(REG_CELLS, SPI_RESET, what);
+    expect_status(REG_AGC_GAIN, SPI_RESET, what);
+    expect_status(REG_HALF_FRAMES, SPI_RESET, what);
+    expect_status(REG_BROKEN_FRAMES, SPI_RESET, what);
+    expect_status(REG_PHASE, SPI_RESET, what);
+    expect_status(REG_FREQUENCY, SPI_RESET, what);
+    expect_status(TRACE_WINDOW + 16'd5, SPI_RESET, what);
+    expect_status(STATE_WINDOW + 16'd41, SPI_RESET, what);
+    expect_status(16'h0017, SPI_UNMAPPED, what);
+  endtask
+
+  // ========================================================================
+  // Run control
+  // ========================================================================
+  task automatic finish_run();
+    $display("checks: %0d, failed: %0d", check_count, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endtask
+
+  initial begin
+    real period;
+    $timeformat(-9, 0, " ns", 0);
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", period))
+      check(period > 0.99 * CORE_PERIOD && period < 1.01 * CORE_PERIOD,
+            $sformatf("+period_ns=%0.3f, but the bench runs core_clk at %0.3f ns", period, CORE_PERIOD));
+    if (test_name == "boundary")
+      case_name = "boundary";
+    $display("test %s, case %s, seed %0d", test_name, case_name, seed);
+    load_case();
+
+    run_test();
+    finish_run();
+  end
+
+  // Simulated-time limit of each run, in milliseconds
+  initial begin
+    int limit;
+    #(1.0);
+    case (test_name)
+      "workload":       limit = 16;
+      "boundary":       limit = 18;
+      "reset_rx":       limit = 18;
+      "reset_engine":   limit = 22;
+      default:          limit = 2;
+    endcase
+    repeat (limit)
+      #(1.0e6);
+    fail($sformatf("watchdog: %s still running after %0d ms", test_name, limit));
+    finish_run();
+  end
+
+  task automatic run_test();
+    case (test_name)
+      "workload":       test_workload();
+      "boundary":       test_boundary();
+      "bist":           test_bist();
+      "bist_diag":      test_bist_diag();
+      "reset_chip":     test_reset_chip();
+      "reset_rx":       test_reset_rx();
+      "reset_engine":   test_reset_engine();
+      "spi_abort":      test_spi_abort();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ========================================================================
+  // Tests
+  // ========================================================================
+
+  // ------------------------------------------------------------------------
+  // Memory BIST over all ten macros
+  // ------------------------------------------------------------------------
+  task automatic run_bist(input logic [31:0] options, output logic [31:0] result, output int cycles);
+    logic [31:0] data;
+    bit          busy_seen;
+    write_register(REG_BIST_CTRL, BIST_ENABLE | options);
+    write_register(REG_BIST_CTRL, BIST_ENABLE | options | BIST_START);
+    busy_seen = 1'b0;
+    result = '0;
+    for (int n = 0; n < 40; n++) begin
+      read_register(REG_BIST_STATUS, data);
+      if (data[16])
+        busy_seen = 1'b1;
+      if (data[17])
+        break;
+    end
+    check(data[17] == 1'b1, "BIST_STATUS.DONE after 40 polls (290 us)");
+    check(data[16] == 1'b0, "BIST_STATUS.BUSY clear once done");
+    check(busy_seen, "BIST_STATUS.BUSY seen while the test ran");
+    result = data;
+    expect_register(REG_BIST_CTRL, BIST_ENABLE | options, 32'hF7, "BIST_CTRL.START reads 0");
+    read_register(REG_BIST_CYCLES, data);
+    cycles = int'(data[15:0]);
+    check(cycles >= 5120 && cycles <= BIST_CYCLE_BOUND,
+          $sformatf("BIST_CYCLES %0d outside 5,120 to 8,000", cycles));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] result;
+    int          cycles;
+    power_on();
+    read_lanes();
+    write_register(REG_IRQ_ENABLE, (32'h1 << IRQ_BIST_DONE) | (32'h1 << IRQ_BIST_REFUSED));
+    release_engine(32'h0);
+    write_row(5, 64'h0123_4567_89AB_CDEF);
+    write_row(20, 64'hFEDC_BA98_7654_3210);
+    expect_row(5, 64'h0123_4567_89AB_CDEF, '1, "host row before BIST");
+
+    // Windows belong to BIST once it is enabled
+    write_register(REG_BIST_CTRL, BIST_ENABLE);
+    expect_status(STATE_WINDOW + 16'd10, SPI_BIST, "cell-state window with BIST enabled");
+    expect_status(TRACE_WINDOW + 16'd3, SPI_BIST, "trace window with BIST enabled");
+    write_register(STATE_WINDOW + 16'd40, 32'h1111_2222);
+    expect_register(REG_SPI_DROPS, 32'd1, 32'hFFFF, "window write while BIST owns it");
+
+    // Start refused while the engine runs
+    write_register(REG_BIST_CTRL, BIST_ENABLE | BIST_START);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED,
+                    (32'h1 << IRQ_BIST_REFUSED) | (32'h1 << IRQ_BIST_DONE), "BIST start with the engine running");
+    expect_register(REG_BIST_STATUS, 32'h0, 32'h3_0000, "refused BIST stays idle");
+    check(irq === 1'b1, "irq low with BIST_REFUSED enabled and set");
+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_BIST_REFUSED, "BIST_REFUSED cleared by writing 1");
+    check(irq === 1'b0, "irq high after BIST_REFUSED was cleared");
+
+    // March C- with the engine held
+    write_register(REG_CTRL, CTRL_ENGINE_RESET);
+    run_bist(32'h0, result, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    check(result[9:0] == 10'h0, $sformatf("BIST reports failing macros %b", result[9:0]));
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_DONE, 32'h1 << IRQ_BIST_DONE, "IRQ.BIST_DONE after BIST");
+    expect_register(REG_STATUS, 32'h20, 32'hB0, "STATUS after BIST");
+    check(irq === 1'b1, "irq low with BIST_DONE enabled and set");
+
+    // Engine clears rows 0 to 17 again, the host rows keep the background
+    write_register(REG_BIST_CTRL, 32'h0);
+    release_engine(32'h0);
+    expect_row(0, 64'h0, '1, "row 0 after BIST and engine release");
+    expect_row(5, 64'h0, '1, "row 5 after BIST and engine release");
+    expect_row(17, 64'h0, '1, "row 17 after BIST and engine release");
+    expect_row(20, 64'h5555_5555_5555_5555, '1, "host row after March C- (background 0)");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // BIST diagnostic option on one macro
+  // ------------------------------------------------------------------------
+  task automatic test_bist_diag();
+    logic [31:0] result;
+    int          cycles;
+    int          macro;
+    power_on();
+    read_lanes();
+    macro = seed % MACROS;
+    $display("diagnostic macro %0d", macro);
+    run_bist(BIST_DIAG | (32'(macro) << 4), result, cycles);
+    check(result[9:0] == 10'(1 << macro),
+          $sformatf("BIST with DIAG on macro %0d reports failing macros %b", macro, result[9:0]));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // rst_n alone in mid-traffic
+  // ------------------------------------------------------------------------
+  task automatic test_reset_chip();
+    logic [71:0] received;
+    logic [31:0] data;
+    longint      release_rise;
+    power_on();
+
+    // Register reads back to back from the first transfer on
+    u_spi.back_to_back = 1'b1;
+    check_reset_values("back-to-back reads after rst_n");
+    u_spi.back_to_back = 1'b0;
+
+    // Traffic before the reset
+    release_engine(32'h0);
+    u_rx.start_stream();
+    write_row(3, 64'h1357_9BDF_2468_ACE0);
+    write_row(17, 64'h0F0F_F0F0_1234_5678);
+    write_row(20, 64'hC3C3_3C3C_A5A5_5A5A);
+    write_register(REG_THRESHOLD, 32'h1234);
+    write_register(REG_TARGET_OFFSET, 32'd100);
+    write_register(REG_KALMAN, 32'h0103_0507);
+    write_register(REG_AGC_CTRL, 32'h1);
+    write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_SAMPLE_DROP);
+    write_register(REG_DAC_MANUAL, 32'd5000);
+    #(2000.0);
+    check(dac_data == 14'd5000, $sformatf("dac_data %0d after DAC_MANUAL 5000", dac_data));
+    check(u_monitor.dac_loads == 1, $sformatf("%0d dac_load pulses for one DAC_MANUAL write", u_monitor.dac_loads));
+    expect_register(REG_DAC_WORD, 32'd5000, '1, "DAC_WORD after DAC_MANUAL");
+
+    // Receive-path reset fills SAMPLE_DROPS before rst_n clears it
+    write_register(REG_CTRL, CTRL_RX_RESET);
+    #(60000.0);
+    write_register(REG_CTRL, 32'h0);
+    read_register(REG_SAMPLE_DROPS, data);
+    check(data[15:0] > 16'd1800, $sformatf("SAMPLE_DROPS %0d after a 66 us receive-path reset", data[15:0]));
+    check(irq === 1'b1, "irq low with SAMPLE_DROP enabled and set");
+
+    // rst_n in the middle of a write, then a transfer while it is low
+    fork
+      u_spi.write(REG_THRESHOLD, 32'h4321);
+      begin
+        #(3000.0);
+        rst_n = 1'b0;
+        u_rx.relearn();
+      end
+    join
+    u_spi.transfer({COMMAND_READ, REG_ID, 48'h0}, 72, received);
+    check(received === '0, "spi_miso moved in a transfer while rst_n was low");
+    #(300.0);
+    rst_n = 1'b1;
+    release_rise = u_rx.rise_count;
+    #(20.0);
+
+    // First transfer and back-to-back reads after the reset
+    u_spi.back_to_back = 1'b1;
+    expect_register(REG_ID, ID_VALUE, '1, "first transfer after rst_n in mid-traffic");
+    read_register(REG_SAMPLE_DROPS, data);
+    check(longint'(data[15:0]) <= u_rx.rise_count - release_rise + 4,
+          $sformatf("SAMPLE_DROPS %0d not cleared by rst_n", data[15:0]));
+    check_reset_values("after rst_n in mid-traffic");
+    check(dac_data == 14'd8192, $sformatf("dac_data %0d after rst_n, not 8192", dac_data));
+    check(u_monitor.frames >= 1, "no frame_pulse after rst_n");
+    wait_aligned();
+
+    // First transfers after the engine leaves reset read a window
+    write_register(REG_CTRL, 32'h0);
+    expect_row(20, 64'hC3C3_3C3C_A5A5_5A5A, '1, "host row in the first transfers after engine release");
+    expect_register(REG_ID, ID_VALUE, '1, "register read back to back with a window read");
+    u_spi.back_to_back = 1'b0;
+    wait_status(STATUS_STATE_READY, 1'b1, 20, "cell state cleared after rst_n");
+    expect_row(3, 64'h0, '1, "row 3 after rst_n");
+    expect_row(17, 64'h0, '1, "row 17 after rst_n");
+    expect_register(REG_HALF_FRAMES, 32'h0, '1, "HALF_FRAMES after rst_n");
+    check(dac_data == 14'd8192, $sformatf("dac_data %0d after rst_n and engine release, not 8192", dac_data));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // spi_cs_n raised in mid-transfer, and other frames that do nothing
+  // ------------------------------------------------------------------------
+  task automatic test_spi_abort();
+    int          cut_clocks [8] = '{55, 48, 40, 25, 24, 9, 8, 1};
+    logic [7:0]  ignored_commands [6] = '{8'h00, 8'h01, 8'h04, 8'h82, 8'h12, 8'hFF};
+    logic [71:0] received;
+    power_on();
+    read_lanes();
+    release_engine(32'h0);
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, '1, "THRESHOLD before the cut writes");
+
+    // Cut writes change nothing, the next transfer works
+    foreach (cut_clocks[n]) begin
+      int clocks;
+      clocks = cut_clocks[n];
+      u_spi.transfer({COMMAND_WRITE, REG_THRESHOLD, 32'h0000_0321, 16'h0}, clocks, received);
+      expect_register(REG_THRESHOLD, THRESHOLD_RESET, '1,
+                      $sformatf("THRESHOLD after a write cut at %0d clocks", clocks));
+    end
+
+    // Cut reads, then a full read
+    u_spi.transfer({COMMAND_READ, REG_ID, 48'h0}, 50, received);
+    expect_register(REG_ID, ID_VALUE, '1, "read after a read cut in its data");
+    u_spi.transfer({COMMAND_READ, REG_ID, 48'h0}, 28, received);
+    expect_register(REG_ID, ID_VALUE, '1, "read after a read cut in its turnaround");
+    u_spi.transfer({COMMAND_READ, REG_ID, 48'h0}, 68, received);
+    expect_register(REG_ID, ID_VALUE, '1, "read after a read cut in its status");
+
+    // Full write, unused bits read 0
+    write_register(REG_THRESHOLD, 32'hABCD_1234);
+    expect_register(REG_THRESHOLD, 32'h0000_1234, '1, "THRESHOLD after a full write");
+
+    // Other commands are ignored
+    foreach (ignored_commands[n]) begin
+      logic [7:0] command;
+      command = ignored_commands[n];
+      u_spi.transfer({command, REG_THRESHOLD, 32'h0000_0555, 16'h0}, 72, received);
+      check(received === '0, $sformatf("spi_miso moved for command 0x%02h", command));
+      expect_register(REG_THRESHOLD, 32'h0000_1234, '1,
+                      $sformatf("THRESHOLD after command 0x%02h", command));
+    end
+
+    // Unmapped addresses
+    expect_status(16'h0017, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'h001F, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'h0023, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'h0100, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'h0FFF, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'h3000, SPI_UNMAPPED, "unmapped register");
+    expect_status(16'hFFFF, SPI_UNMAPPED, "unmapped register");
+
+    // Window reads back to back with register reads
+    write_row(18, 64'h8877_6655_4433_2211);
+    u_spi.back_to_back = 1'b1;
+    expect_row(18, 64'h8877_6655_4433_2211, '1, "window read back to back");
+    expect_register(REG_THRESHOLD, 32'h0000_1234, '1, "register read back to back after a window read");
+    expect_register(STATE_WINDOW + 16'd36, 32'h4433_2211, '1, "window read back to back after a register read");
+    u_spi.back_to_back = 1'b0;
+
+    // A held low half waits for a complete high-half write
+    write_row(19, 64'h1111_1111_2222_2222);
+    write_register(STATE_WINDOW + 16'd38, 32'hAAAA_AAAA);
+    u_spi.transfer({COMMAND_WRITE, STATE_WINDOW + 16'd39, 32'hBBBB_BBBB, 16'h0}, 55, received);
+    expect_row(19, 64'h1111_1111_2222_2222, '1, "row after a cut high-half write");
+    write_register(STATE_WINDOW + 16'd39, 32'hCCCC_CCCC);
+    expect_row(19, 64'hCCCC_CCCC_AAAA_AAAA, '1, "row after the high half completes the held low half");
+    expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after writes to live blocks");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Shared steps of the tracking runs
+  // ------------------------------------------------------------------------
+  // Waits for irq with only SEARCH_DONE enabled, then checks the figures
+  task automatic finish_search(input string what, output int cycles);
+    logic [31:0] data;
+    realtime     bound;
+    bound = real'(SEARCH_WORK / lanes + 20000) * CORE_PERIOD;
+    for (realtime waited = 0.0; waited < bound && irq !== 1'b1; waited += 1000.0)
+      #(1000.0);
+    check(irq === 1'b1, $sformatf("%s: no SEARCH_DONE interrupt", what));
+    read_register(REG_SEARCH_CYCLES, data);
+    cycles = int'(data);
+    check(cycles >= SEARCH_WORK / lanes && cycles - SEARCH_WORK / lanes <= SEARCH_OVERHEAD,
+          $sformatf("%s: SEARCH_CYCLES %0d, bound %0d + %0d", what, cycles, SEARCH_WORK / lanes,
+                    SEARCH_OVERHEAD));
+    expect_register(REG_SEARCH_COUNT, 32'd1, '1, what);
+    expect_register(REG_STATUS, 32'h0, 32'hC, {what, ": search neither busy nor pending"});
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_SEARCH_DONE, 32'h1 << IRQ_SEARCH_DONE, what);
+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_SEARCH_DONE);
+    check(irq === 1'b0, $sformatf("%s: irq still high after SEARCH_DONE was cleared", what));
+  endtask
+
+  // Rows 0 to 15 against schedule record k
+  task automatic compare_rows(input int record, input int first, input int last, input string what);
+    for (int row = first; row <= last; row++)
+      expect_row(row, cell_row(record, row), cell_row_mask(record, row), what);
+  endtask
+
+  task automatic compare_kalman(input int record, input string what);
+    expect_register(REG_PHASE, expected_kalman[2 * record][31:0], '1, {what, ": PHASE"});
+    expect_register(REG_FREQUENCY, expected_kalman[2 * record + 1][31:0], '1, {what, ": FREQUENCY"});
+  endtask
+
+  // Cells and candidates of a record, as CELLS reports them
+  function automatic logic [31:0] cells_count(input int record);
+    int tracked;
+    int candidates;
+    tracked = 0;
+    candidates = 0;
+    for (int row = 0; row < 8; row++) begin
+      tracked += int'(cell_row(record, row)[16]);
+      candidates += int'(cell_row(record, row + 8)[16]);
+    end
+    return 32'(tracked) | (32'(candidates) << 8);
+  endfunction
+
+  // A search request for the schedule of half-frame 0
+  task automatic request_search();
+    write_register(REG_SEARCH_CMD, 32'h1);
+    expect_register(REG_STATUS, 32'h1 << STATUS_SEARCH_PENDING,
+                    (32'h1 << STATUS_SEARCH_PENDING) | (32'h1 << STATUS_SEARCH_BUSY), "after SEARCH_CMD");
+    write_register(REG_SEARCH_CMD, 32'h1);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_START_IGNORED, 32'h1 << IRQ_START_IGNORED,
+                    "second SEARCH_CMD while one is pending");
+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_START_IGNORED);
+    expect_register(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_START_IGNORED, "START_IGNORED cleared by writing 1");
+  endtask
+
+  // Clean start with streaming samples
+  task automatic start_tracking(input logic [31:0] control, input logic [31:0] interrupts);
+    power_on();
+    read_lanes();
+    release_engine(control);
+    u_rx.start_stream();
+    write_register(REG_IRQ_ENABLE, interrupts);
+    load_host_rows();
+    expect_register(REG_SAMPLE_DROPS, 32'h0, '1, "no sample dropped after a clean start");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Workload: tracking while one full search runs
+  // ------------------------------------------------------------------------
+  // Mark 1 opens half-frame 0, the first that the engine stores. Its
+  // schedule starts 160 samples after mark 2 and runs the tracking passes,
+  // the filter update and the search.
+  task automatic test_workload();
+    int cycles;
+    bit words_read [int];
+    start_tracking(CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
+    $display("FIGURE lanes %0d", lanes);
+
+    wait_rise(mark_rise(1) + 8000);
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[0][11:0]), '1, "AGC_GAIN in half-frame 0");
+    request_search();
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM);
+    expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM, 32'h3F,
+                    "CAPTURE_ARM reads 1 while armed");
+
+    // Capture of the outputs after mark 2, read while the search runs
+    wait_rise(mark_rise(2) + 16 * CAPTURE_SAMPLES + 400);
+    wait_status(STATUS_CAPTURE_DONE, 1'b1, 4, "sample capture");
+    expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h3F, "CAPTURE_ARM reads 0 after the capture");
+    expect_register(REG_STATUS, (32'h1 << STATUS_SEARCH_BUSY) | (32'h1 << STATUS_LOCKED),
+                    (32'h1 << STATUS_SEARCH_BUSY) | (32'h1 << STATUS_LOCKED) | (32'h1 << STATUS_SEARCH_PENDING),
+                    "search running and cells locked");
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[1][11:0]), '1, "AGC_GAIN in half-frame 1");
+    expect_register(REG_HALF_FRAMES, 32'd1, '1, "HALF_FRAMES after half-frame 0");
+    expect_register(REG_BROKEN_FRAMES, 32'd0, '1, "BROKEN_FRAMES after half-frame 0");
+    check_closed_loop();
+    for (int row = CAPTURE_FIRST_ROW; row < CAPTURE_FIRST_ROW + 32; row++)
+      compare_capture(row);
+    for (int row = CAPTURE_FIRST_ROW + CAPTURE_SAMPLES / 2 - 16; row < CAPTURE_FIRST_ROW + CAPTURE_SAMPLES / 2; row++)
+      compare_capture(row);
+
+    // Search figures, rows and trace
+    finish_search("search of half-frame 0", cycles);
+    $display("FIGURE search_cycles %0d", cycles);
+    expect_register(REG_CELLS, cells_count(0), 32'hF0F, "CELLS after the search");
+    compare_rows(0, 0, 15, "rows after the schedule of half-frame 0");
+
+    // Every 32nd bin, both ends and the bins around each candidate
+    for (int bin = 0; bin < 480; bin += 32)
+      words_read[bin] = 1'b1;
+    words_read[1] = 1'b1;
+    words_read[479] = 1'b1;
+    for (int word = 480; word < 488; word++)
+      if (expected_trace[word][15:0] != 16'h0) begin
+        int bin;
+        bin = int'(expected_trace[word][29:16]) / 20;
+        words_read[(bin + 479) % 480] = 1'b1;
+        words_read[bin] = 1'b1;
+        words_read[(bin + 1) % 480] = 1'b1;
+      end
+    foreach (words_read[word])
+      compare_trace(word);
+    for (int word = 480; word < 488; word++)
+      compare_trace(word);
+    expect_register(TRACE_WINDOW + 16'd488, 32'd1, '1, "trace word 488 (search count)");
+    expect_register(TRACE_WINDOW + 16'd489, 32'(cycles), '1, "trace word 489 (search cycles)");
+    compare_trace(490);
+    compare_trace(511);
+
+    check_closed_loop();
+  endtask
+
+  // The filter of half-frame 0 sends one DAC word and one timer step
+  task automatic check_closed_loop();
+    longint phase;
+    longint frequency;
+    longint step;
+    longint word;
+    phase = longint'($signed(expected_kalman[0][31:0]));
+    frequency = longint'($signed(expected_kalman[1][31:0]));
+    word = 8192 - (frequency >>> int'(KALMAN_RESET[28:24]));
+    word = (word < 0) ? 0 : (word > 16383) ? 16383 : word;
+    step = phase >>> 8;
+    step = (step < -8) ? -8 : (step > 8) ? 8 : step;
+    expect_register(REG_PHASE, 32'(phase - 256 * step), '1, "PHASE after the closed-loop update");
+    expect_register(REG_FREQUENCY, 32'(frequency), '1, "FREQUENCY after the closed-loop update");
+    expect_register(REG_DAC_WORD, 32'(word), '1, "DAC_WORD after the closed-loop update");
+    check(dac_data == 14'(word) && u_monitor.dac_loads == 1,
+          $sformatf("dac_data %0d after %0d loads, expected %0d after one", dac_data, u_monitor.dac_loads, word));
+  endtask
+
+  task automatic compare_capture(input int row);
+    logic [63:0] value;
+    int          index;
+    read_row(row, value);
+    index = 2 * (row - CAPTURE_FIRST_ROW);
+    check(value[31:0] == expected_capture[index][31:0],
+          $sformatf("capture sample %0d reads 0x%08h, expected 0x%08h", index, value[31:0],
+                    expected_capture[index][31:0]));
+    check(value[63:32] == expected_capture[index + 1][31:0],
+          $sformatf("capture sample %0d reads 0x%08h, expected 0x%08h", index + 1, value[63:32],
+                    expected_capture[index + 1][31:0]));
+  endtask
+
+  task automatic compare_trace(input int word);
+    expect_register(TRACE_WINDOW + 16'(word), expected_trace[word][31:0], trace_mask[word][31:0],
+                    $sformatf("trace word %0d", word));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Boundary: a cell whose late taps read past the half-frame end
+  // ------------------------------------------------------------------------
+  // The search of half-frame 0 promotes the cell at 9,550, and the schedule
+  // of half-frame 1 tracks it with taps up to sample 9,678.
+  task automatic test_boundary();
+    int cycles;
+    start_tracking(CTRL_TRACK_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
+    wait_rise(mark_rise(1) + 8000);
+    request_search();
+    wait_rise(mark_rise(2) + SCHEDULE_RISES);
+    finish_search("search of half-frame 0", cycles);
+    compare_rows(0, 0, 15, "rows after the search of half-frame 0");
+
+    wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
+    compare_rows(1, 0, 15, "rows after tracking half-frame 1");
+    compare_kalman(1, "filter after half-frame 1");
+    expect_register(REG_CELLS, cells_count(1), 32'hF, "CELLS after half-frame 1");
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "locked on the boundary cell");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Receive-path reset alone in mid-tracking
+  // ------------------------------------------------------------------------
+  // The reset falls in the tracking passes of half-frame 0, which it must
+  // not disturb, and it breaks half-frame 1. A capture armed after it shows
+  // that mark 3 stayed where the stimulus has it.
+  task automatic test_reset_rx();
+    logic [31:0] data;
+    longint      asserted_rise;
+    longint      released_rise;
+    longint      dropped;
+    start_tracking(CTRL_TRACK_ENABLE, (32'h1 << IRQ_SAMPLE_DROP) | (32'h1 << IRQ_BROKEN_FRAME));
+    write_register(REG_DAC_MANUAL, 32'd6000);
+    #(2000.0);
+    check(dac_data == 14'd6000 && u_monitor.dac_loads == 1,
+          $sformatf("dac_data %0d after %0d loads, expected 6000 after one", dac_data, u_monitor.dac_loads));
+
+    // Reset in the tracking passes, engine registers served meanwhile
+    write_at(mark_rise(2) + SCHEDULE_RISES + 100, REG_CTRL, CTRL_TRACK_ENABLE | CTRL_RX_RESET);
+    asserted_rise = u_rx.rise_count;
+    u_spi.back_to_back = 1'b1;
+    expect_register(REG_STATUS, 32'h2, 32'h3, "receive path alone in reset");
+    read_register(REG_HALF_FRAMES, data);
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_CAPTURE_ARM);
+    released_rise = u_rx.rise_count;
+    read_register(REG_SAMPLE_DROPS, data);
+    u_spi.back_to_back = 1'b0;
+    dropped = released_rise - asserted_rise;
+    check(longint'(data[15:0]) >= dropped - 16 && longint'(data[15:0]) <= dropped + 16,
+          $sformatf("SAMPLE_DROPS %0d for a receive-path reset of %0d samples", data[15:0], dropped));
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, (32'h1 << STATUS_LOCKED) | 32'h3,
+                    "locked with the receive path released");
+    check(irq === 1'b1, "irq low with SAMPLE_DROP enabled and set");
+
+    // Half-frame 0 was tracked as if nothing happened
+    compare_kalman(0, "filter across a receive-path reset");
+    compare_rows(0, 0, 7, "rows after tracking across a receive-path reset");
+
+    // Half-frame 1 is broken: no pass, the filter only predicts
+    wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd2, '1, "HALF_FRAMES after the broken half-frame");
+    expect_register(REG_BROKEN_FRAMES, 32'd1, '1, "BROKEN_FRAMES after the broken half-frame");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BROKEN_FRAME, 32'h1 << IRQ_BROKEN_FRAME, "IRQ.BROKEN_FRAME");
+    expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_LOCKED, "not locked after a broken half-frame");
+    expect_register(REG_PHASE, predicted_phase(expected_kalman[0][31:0], expected_kalman[1][31:0]), '1,
+                    "PHASE predicted over the broken half-frame");
+    expect_register(REG_FREQUENCY, expected_kalman[1][31:0], '1, "FREQUENCY kept over the broken half-frame");
+    compare_rows(0, 0, 7, "rows kept through the broken half-frame");
+
+    // Outputs 0 to 18 after mark 3 still carry the phase the drops left
+    wait_status(STATUS_CAPTURE_DONE, 1'b1, 40, "capture after the receive-path reset");
+    for (int row = CAPTURE_FIRST_ROW + 16; row < CAPTURE_FIRST_ROW + 32; row++)
+      compare_capture(row);
+    check(dac_data == 14'd6000 && u_monitor.dac_loads == 1,
+          $sformatf("dac_data %0d after %0d loads, expected 6000 after one", dac_data, u_monitor.dac_loads));
+  endtask
+
+  // phi + omega in 24 bits, sign-extended
+  function automatic logic [31:0] predicted_phase(input logic [31:0] phase, input logic [31:0] frequency);
+    longint sum;
+    sum = longint'($signed(phase)) + longint'($signed(frequency));
+    sum = (sum > 64'sd8388607) ? 64'sd8388607 : (sum < -64'sd8388608) ? -64'sd8388608 : sum;
+    return 32'(sum);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Engine reset alone in mid-tracking
+  // ------------------------------------------------------------------------
+  // Three DAC_MANUAL words leave the handshake toggle odd before the reset
+  // falls in the tracking passes of half-frame 0. A receive-path reset
+  // follows while the engine waits for mark 3. Half-frame 2 locks again, and
+  // the frame pulse at 20 ms shows that neither reset moved the output timer.
+  task automatic test_reset_engine();
+    logic [63:0] kept [3];
+    logic [63:0] value;
+    int          loads;
+    start_tracking(CTRL_TRACK_ENABLE, 32'h0);
+    write_register(REG_DAC_MANUAL, 32'd5100);
+    write_register(REG_DAC_MANUAL, 32'd5200);
+    write_register(REG_DAC_MANUAL, 32'd5300);
+    #(2000.0);
+    check(dac_data == 14'd5300 && u_monitor.dac_loads == 3,
+          $sformatf("dac_data %0d after %0d loads, expected 5300 after three", dac_data, u_monitor.dac_loads));
+    loads = u_monitor.dac_loads;
+
+    // Engine reset in the tracking passes, accesses while it is held
+    write_at(mark_rise(2) + SCHEDULE_RISES + 60, REG_CTRL, CTRL_TRACK_ENABLE | CTRL_ENGINE_RESET);
+    u_spi.back_to_back = 1'b1;
+    expect_register(REG_STATUS, 32'h3, 32'h3, "engine reset holds the receive path too");
+    expect_status(REG_HALF_FRAMES, SPI_RESET, "engine register in engine reset");
+    expect_status(REG_PHASE, SPI_RESET, "engine register in engine reset");
+    expect_status(REG_AGC_GAIN, SPI_RESET, "engine register in engine reset");
+    expect_status(STATE_WINDOW + 16'd1, SPI_RESET, "cell-state window in engine reset");
+    expect_status(TRACE_WINDOW + 16'd100, SPI_RESET, "trace window in engine reset");
+    write_register(STATE_WINDOW + 16'd50, 32'h5A5A_5A5A);
+    write_register(REG_AGC_GAIN, 32'd300);
+    expect_register(REG_SPI_DROPS, 32'd2, 32'hFFFF, "writes dropped in engine reset");
+    expect_register(REG_DAC_WORD, 32'd5300, '1, "DAC_WORD in engine reset");
+
+    // First transfers after the release read a window and the restarted state
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE);
+    for (int row = 0; row < 3; row++)
+      read_row(row, kept[row]);
+    expect_register(REG_HALF_FRAMES, 32'd0, '1, "HALF_FRAMES restarts with the engine");
+    expect_register(REG_PHASE, 32'd0, '1, "PHASE restarts with the engine");
+    expect_register(REG_FREQUENCY, 32'd0, '1, "FREQUENCY restarts with the engine");
+    expect_register(REG_AGC_GAIN, AGC_GAIN_RESET, '1, "AGC_GAIN restarts with the engine");
+    u_spi.back_to_back = 1'b0;
+    wait_status(STATUS_STATE_READY, 1'b1, 4, "cell state ready after engine reset");
+
+    // Each row kept its host value or took its tracking update whole
+    for (int row = 0; row < 3; row++)
+      check(kept[row] == host_row_of(row) ||
+            (kept[row] & cell_row_mask(0, row)) == (cell_row(0, row) & cell_row_mask(0, row)),
+            $sformatf("row %0d reads 0x%016h after engine reset in mid-tracking", row, kept[row]));
+    for (int row = 3; row < 8; row++)
+      expect_row(row, 64'h0, '1, "unused slot after engine reset");
+
+    // Receive-path reset alone while the engine waits for mark 3
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_RX_RESET);
+    expect_register(REG_STATUS, 32'h2, 32'h3, "receive path alone in reset");
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE);
+    #(20000.0);
+    check(dac_data == 14'd5300 && u_monitor.dac_loads == loads,
+          $sformatf("dac_data %0d after %0d loads across both resets, expected 5300 after %0d",
+                    dac_data, u_monitor.dac_loads, loads));
+
+    // The engine restarts on mark 3, and half-frame 2 is tracked again
+    wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd0, '1, "HALF_FRAMES before the first half-frame after engine reset");
+    wait_rise(mark_rise(4) + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd1, '1, "HALF_FRAMES after the first half-frame after engine reset");
+    expect_register(REG_BROKEN_FRAMES, 32'd0, '1, "BROKEN_FRAMES after engine reset");
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "locked again after engine reset");
+    expect_register(REG_CELLS, 32'd3, 32'hF, "cells tracked again after engine reset");
+
+    // Gain 256 and periodic samples repeat half-frame 0, so a row that starts
+    // from the offset of its host value tracks exactly as there
+    for (int row = 0; row < 3; row++) begin
+      read_row(row, value);
+      if (kept[row][13:0] == host_row_of(row)[13:0])
+        check((value & cell_row_mask(0, row)) == (cell_row(0, row) & cell_row_mask(0, row)),
+              $sformatf("row %0d reads 0x%016h after tracking again, expected 0x%016h", row, value,
+                        cell_row(0, row)));
+      else
+        check(value[16] && offset_distance(int'(value[13:0]), int'(kept[row][13:0])) <= 1,
+              $sformatf("row %0d reads 0x%016h after tracking again from 0x%016h", row, value, kept[row]));
+    end
+    check(u_monitor.frames == 3, $sformatf("%0d frame pulses in 20 ms", u_monitor.frames));
+    check(dac_data == 14'd5300 && u_monitor.dac_loads == loads,
+          $sformatf("dac_data %0d after %0d loads, expected 5300 after %0d", dac_data, u_monitor.dac_loads, loads));
+  endtask
+
+  function automatic logic [63:0] host_row_of(input int slot);
+    case (slot)
+      0:       return host_row(0, 832);
+      1:       return host_row(1, 3000);
+      default: return host_row(2, 7000);
+    endcase
+  endfunction
+
+  function automatic int offset_distance(input int a, input int b);
+    int d;
+    d = (a - b + 9600) % 9600;
+    return (d > 4800) ? 9600 - d : d;
+  endfunction
+endmodule
