@@ -1,5 +1,5 @@
 # ==========================================================================
-# Makefile  Build of polcalock from RTL to placed layout
+# Makefile  Build of polcalock from RTL to routed layout
 # ==========================================================================
 
 include tools/tools.mk
@@ -13,14 +13,14 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/func.sdc
 export LAYOUT_NETLIST LAYOUT_SDC
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_HOOKS)
 CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.tcl constraints/*.sdc))
 
-.PHONY: layout floorplan scan pdn place stitch dplace picture \
-        check-floorplan check-floorplan-fault clean-layout FORCE
+.PHONY: layout floorplan scan pdn place stitch dplace cts route timing-report clock-report \
+        picture check-floorplan check-floorplan-fault clean-layout FORCE
 
 .DEFAULT_GOAL := layout
-layout: dplace
+layout: route
 
 # ==========================================================================
 # Stages
@@ -74,18 +74,48 @@ $(LAYOUT_DIR)/6_detail_place.hash: flow/detail_place.tcl $(FLOW_COMMON) $(CONSTR
 $(LAYOUT_DIR)/6_detail_place.odb: $(LAYOUT_DIR)/6_detail_place.hash
 	$(call run_stage,flow/detail_place.tcl,6_detail_place)
 
+$(LAYOUT_DIR)/7_cts.hash: flow/cts.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/7_cts.odb: $(LAYOUT_DIR)/7_cts.hash
+	$(call run_stage,flow/cts.tcl,7_cts)
+
+$(LAYOUT_DIR)/8_route.hash: flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/7_cts.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.hash
+	$(call run_stage,flow/route.tcl,8_route)
+
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan:      $(LAYOUT_DIR)/2_scan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
 place:     $(LAYOUT_DIR)/4_place.odb
 stitch:    $(LAYOUT_DIR)/5_stitch.odb
 dplace:    $(LAYOUT_DIR)/6_detail_place.odb
+cts:       $(LAYOUT_DIR)/7_cts.odb
+route:     $(LAYOUT_DIR)/8_route.odb timing-report clock-report
+
+# ==========================================================================
+# Reports of the routed layout
+# ==========================================================================
+
+$(LAYOUT_DIR)/timing.hash: flow/final_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/8_route.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/reports/timing_summary.txt: $(LAYOUT_DIR)/timing.hash
+	$(call run_stage,flow/final_report.tcl,timing_report)
+
+$(LAYOUT_DIR)/clock.hash: scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/8_route.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/clock_report.txt: $(LAYOUT_DIR)/clock.hash
+	$(call run_stage,scripts/clock_report.tcl,clock_report)
+	@cat $@
+
+timing-report: $(LAYOUT_DIR)/reports/timing_summary.txt
+clock-report:  $(LAYOUT_DIR)/clock_report.txt
 
 # ==========================================================================
 # Picture and checks
 # ==========================================================================
 
-$(LAYOUT_DIR)/picture.hash: flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/6_detail_place.odb FORCE
+$(LAYOUT_DIR)/picture.hash: flow/picture.tcl flow/settings.tcl $(LAYOUT_DIR)/8_route.odb FORCE
 	$(input_hash)
 doc/layout.png: $(LAYOUT_DIR)/picture.hash
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
@@ -113,3 +143,44 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 FORCE:
+
+# ==========================================================================
+# Continuous integration
+# ==========================================================================
+
+# The flow through placement, the function checks of sign-off, and the
+# project's own checks of the placed design. Each check fails on its own
+# planted fault too.
+SIGNOFF      ?= signoff
+SIGNOFF_CI   := lock,design,bench,mutants
+PLACED       := $(LAYOUT_DIR)/6_detail_place
+
+.PHONY: ci model-test signoff-ci check-placed check-placed-fault early eqcheck-placed
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+signoff-ci:
+	$(SIGNOFF) run signoff/polcalock.toml --only $(SIGNOFF_CI) -j 8 --out $(BUILD)/signoff_ci
+
+check-placed: $(PLACED).odb
+	$(LAYOUT_RUN) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 \
+		|| { grep -E "FAIL|Error" $(LOG_DIR)/check_placed.log; exit 1; }
+	grep "CHECK PASS" $(LOG_DIR)/check_placed.log
+
+# Bank 1 moved onto bank 0 and a ground pin left open must both be caught.
+check-placed-fault: $(PLACED).odb
+	@if CHECK_FAULT=tests/cases/placed/faults.tcl $(LAYOUT_RUN) scripts/check_placed.tcl \
+		> $(LOG_DIR)/check_placed_fault.log 2>&1; then \
+		cat $(LOG_DIR)/check_placed_fault.log; echo "the check passed a faulty layout"; exit 1; fi
+	grep "FAIL macros .*overlap" $(LOG_DIR)/check_placed_fault.log
+	grep "FAIL .*/VSS has no net" $(LOG_DIR)/check_placed_fault.log
+
+early: $(PLACED).odb
+	$(SIGNOFF) run signoff/polcalock.toml --early $(PLACED).def --out $(BUILD)/signoff_early
+
+eqcheck-placed: $(PLACED).odb
+	$(MAKE) eqcheck-scan NETLIST=$(PLACED).v
+
+ci: model-test signoff-ci dplace check-placed check-placed-fault check-floorplan \
+    check-floorplan-fault early eqcheck-placed

@@ -30,9 +30,9 @@ Figure                         Value
 Core clock ``core_clk``        115 MHz (8.695 ns)
 Sample clock ``rx_clk``        30.72 MHz (32.552 ns), forwarded with data
 SPI clock ``spi_sclk``         10 MHz at most (100 ns)
-Correlator lanes ``LANES``     16 (one of 12, 15, 16, 20, 24)
+Correlator lanes ``LANES``     12 (one of 12, 15, 16, 20, 24)
 Full search                    9,600 offsets x 3 roots, 3,686,400 / LANES
-                               cycles (230,400 at 16 lanes, 2.0 ms)
+                               cycles (307,200 at 12 lanes, 2.67 ms)
 History                        16,384 samples, 8 x 512 x 64 bit
 Cell state                     256 x 64 bit
 Peak trace                     512 x 32 bit
@@ -193,10 +193,12 @@ Unit                       Domain               Function
 ``mbist_collar`` x10       core                 per-macro BIST stage and compare
 =========================  ===================  ====================================
 
-The lane count is the parameter ``LANES`` in ``polcalock_pkg``. It is 16 for
-the first synthesis and is then set to the value among 12, 15, 16, 20 and 24
-that brings the standard-cell count nearest 31,000. These values divide
-9,600, so passes tile the half-frame exactly.
+The lane count is the parameter ``LANES`` in ``polcalock_pkg``. It was 16 for
+the first synthesis and was then set to the value among 12, 15, 16, 20 and 24
+that brings the standard-cell count nearest 31,000. That synthesis counted
+53,134 cells at 16 lanes (buffers and ties aside), of which the lanes took
+about 700 each, so 12 lanes (about 45,000 cells) came nearest. These values
+divide 9,600, so passes tile the half-frame exactly.
 
 3.2 Capture and sample FIFO
 ---------------------------
@@ -296,10 +298,14 @@ reset (samples before it are discarded, and the first mark is stored at
 address 0). It packs four samples into a word and writes the word in the
 first cycle in which its bank is outside the read window. Up to two full
 words wait in the writer. A window of ``LANES`` samples touches at most
-``ceil((LANES + 3) / 4)`` banks (5 at 16 lanes, 7 at 24), and the window
-advances one sample a cycle, so a word waits at most 20 cycles and reads never
-stall. The writer exports the newest stored address, the address of the
-latest mark and the half-frame bookkeeping of section 4.5.
+``ceil((LANES + 3) / 4)`` banks (4 at 12 lanes, 7 at 24), and the window
+advances one sample a cycle. Within one pass a bank is busy for at most
+``4 * ceil((LANES + 3) / 4)`` cycles at a time, and across two passes back to
+back for twice that (32 cycles at 12 lanes, 56 at 24, found by enumerating
+every pair of start addresses modulo 32). The next word needs four samples,
+about 240 cycles, so reads never stall. The writer exports the address of the
+latest mark, the samples stored since it and the half-frame bookkeeping of
+section 4.5.
 
 3.6 Pass, reader, rotator and lanes
 -----------------------------------
@@ -600,8 +606,27 @@ frame strobe of the transceiver, 15 DAC pads and two I/O supply pairs. With
 80 um pads, 180 um corners and bond pads outside the ring, that edge sets the
 die at about 3,000 um and the core at about 2,240 um wide. The core height is
 set so that the synthesized standard-cell area, flip-flops counted as scan
-flip-flops, plus the macro area is 54% of the core (about 1,600 um for
-0.56 mm2 of cells). Macros keep their pin edge horizontal (N or FS only).
+flip-flops, plus the macro area is 54% of the core. The plan estimated
+0.56 mm2 of cells and a core about 1,600 um tall. The synthesized netlist at
+12 lanes holds 36,252 logic cells and 9,296 flip-flops (buffers and ties
+aside), 0.96 mm2 when priced as scan flip-flops, so with 1.37 mm2 of macros
+the core is 2,239.2 x 1,931.6 um and the die 2,990 x 2,685 um. Macros keep
+their pin edge horizontal (N or FS only).
+
+The following table derives the core height.
+
+=====================================  ==================
+Quantity                               Value
+=====================================  ==================
+Standard cells, scan-priced            0.960 mm2
+Macros (8 + 1 + 1)                     1.374 mm2
+Sum at 54%                             4.325 mm2
+Core width (from the south pad row)    2,239.2 um
+Core height                            1,931.6 um
+=====================================  ==================
+
+These figures are from the synthesis of the committed RTL; the flow
+recomputes them from the netlist at every run.
 
 8.2 Regions
 -----------

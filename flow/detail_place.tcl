@@ -19,6 +19,7 @@ detailed_placement
 check_placement -verbose
 
 save_stage 6_detail_place
+write_verilog $layout_dir/6_detail_place.v
 report_stage detail_place 1
 
 # Congestion estimate from a global route, not kept
