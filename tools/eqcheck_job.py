@@ -53,6 +53,19 @@ def remove_outputs(text, ports):
     return text
 
 
+def through_pad(text, port):
+    # A held input reaches the logic through its pad, which both designs
+    # keep as a box, so the pad is replaced by a wire in both copies.
+    pad = re.compile(r"^\s*sg13g2_IOPadIn\s+\\?u_pad_" + port + r"\s*\((.*?)\);\n", re.S | re.M)
+    match = pad.search(text)
+    if not match:
+        sys.exit(f"eqcheck_job: no pad u_pad_{port}")
+    inner = re.search(r"\.p2c\s*\(\s*([^)]*?)\s*\)", match.group(1))
+    if not inner:
+        sys.exit(f"eqcheck_job: pad u_pad_{port} has no p2c")
+    return text[:match.start()] + f"  assign {inner.group(1)} = {port};\n" + text[match.end():]
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -73,13 +86,22 @@ def main():
     parser.add_argument("-o", "--output", default="job.yaml")
     arguments = parser.parse_args()
 
-    if arguments.remove_port:
-        if not arguments.copy_from:
-            sys.exit("eqcheck_job: --remove-port needs --copy-from")
+    if arguments.remove_port and not arguments.copy_from:
+        sys.exit("eqcheck_job: --remove-port needs --copy-from")
+    if arguments.copy_from:
         with open(arguments.copy_from) as source:
             text = remove_outputs(source.read(), arguments.remove_port)
+        # Bond pads are metal alone, with no model, and carry no logic.
+        text = re.sub(r"^\s*bondpad_70x70\s+\S+\s*\([^;]*\);\n", "", text, flags=re.M)
+        if arguments.scan:
+            text = through_pad(text, "scan_en")
         with open(arguments.netlist, "w") as copy:
             copy.write(text)
+        if arguments.scan:
+            with open(arguments.reference) as source:
+                reference = through_pad(source.read(), "scan_en")
+            with open(arguments.reference, "w") as copy:
+                copy.write(reference)
 
     # An x of the reference may take any value only where the findings
     # name one, and those places are listed for the log.

@@ -47,21 +47,18 @@ eqcheck: $(SYNTH_NETLIST)
 		-o $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml
 
-# A scanned netlist, such as the layout's: make eqcheck-scan NETLIST=FILE
+# A scanned netlist of the layout against the synthesis reference, with
+# scan_en held at 0: make eqcheck-scan NETLIST=FILE
 NETLIST ?= $(BUILD)/layout/final.v
 EQCHECK_SCAN_DIR = $(realpath $(BUILD))/eqcheck_scan
 
 .PHONY: eqcheck-scan
-eqcheck-scan:
+eqcheck-scan: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_SCAN_DIR)
 	mkdir -p $(EQCHECK_SCAN_DIR)/in
-	$(SYNTH) ref --top $(TOP) -I rtl --remove-port scan_out \
-		--lib $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--lib $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-		$(foreach macro,$(MACROS),--lib $(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
-		--findings $(EQCHECK_SCAN_DIR)/reference.findings -o $(EQCHECK_SCAN_DIR)/in/reference.v $(RTL)
-	cd $(EQCHECK_SCAN_DIR) && python3 $(CURDIR)/tools/eqcheck_job.py --scan --remove-port scan_out \
-		--copy-from $(abspath $(NETLIST)) --netlist in/netlist.v --findings reference.findings
+	cp -r $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/hints $(EQCHECK_SCAN_DIR)/in/
+	cd $(EQCHECK_SCAN_DIR) && python3 $(CURDIR)/tools/eqcheck_job.py --scan --hints in/hints \
+		--copy-from $(abspath $(NETLIST)) --netlist in/netlist.v -o job.yaml
 	cd $(EQCHECK_SCAN_DIR) && $(EQCHECK) --config job.yaml
 
 # ==========================================================================
