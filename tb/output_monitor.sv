@@ -32,6 +32,9 @@ module output_monitor (
   bit          pulse_last = 1'b1;
   bit          pps_last = 1'b1;
 
+  // Timer steps announced for the next frame pulse, in rx_clk rises
+  longint      step_rises = 0;
+
   // DAC word
   int          dac_loads = 0;
   int          load_width = 0;
@@ -63,6 +66,7 @@ module output_monitor (
       pulse_width = 0;
       pps_width = 0;
       pps_pulses = 0;
+      step_rises = 0;
       change_pending = 1'b0;
       load_width = 0;
       dac_last = dac_data;
@@ -80,7 +84,7 @@ module output_monitor (
   end
 
   // ------------------------------------------------------------------------
-  // Frame pulse: 64 rises high, one every 307,200 rises
+  // Frame pulse: 64 rises high, one every 307,200 rises and steps
   // ------------------------------------------------------------------------
   task automatic watch_frame_pulse();
     if (frame_pulse === 1'b1 && !pulse_last) begin
@@ -89,9 +93,12 @@ module output_monitor (
         if (rise_count - release_rise > START_BOUND)
           fail($sformatf("first frame_pulse %0d rises after reset release", rise_count - release_rise));
       end
-      else if (rise_count != last_pulse_rise + FRAME_RISES)
-        fail($sformatf("frame_pulse %0d rose after %0d rises, not %0d", frames,
-                       rise_count - last_pulse_rise, FRAME_RISES));
+      else begin
+        if (rise_count != last_pulse_rise + FRAME_RISES + step_rises)
+          fail($sformatf("frame_pulse %0d rose after %0d rises, not %0d", frames,
+                         rise_count - last_pulse_rise, FRAME_RISES + step_rises));
+        step_rises = 0;
+      end
       last_pulse_rise = rise_count;
       frames++;
       pulse_width = 0;
@@ -107,6 +114,12 @@ module output_monitor (
       fail($sformatf("frame_pulse high for %0d rises, not 64", pulse_width));
     pulse_last = (frame_pulse !== 1'b0);
   endtask
+
+  // A step s that the output timer applies before the next frame pulse
+  // moves that pulse by 16 * s rises.
+  function automatic void expect_step(input longint step);
+    step_rises += 16 * step;
+  endfunction
 
   // ------------------------------------------------------------------------
   // 1PPS: 3,072 rises high from the frame pulse of frame 0

@@ -383,7 +383,7 @@ module polcalock_tb;
     int limit;
     #(1.0);
     case (test_name)
-      "workload":       limit = 16;
+      "workload":       limit = 21;
       "boundary":       limit = 18;
       "reset_rx":       limit = 18;
       "reset_engine":   limit = 22;
@@ -680,6 +680,14 @@ module polcalock_tb;
       expect_row(row, cell_row(record, row), cell_row_mask(record, row), what);
   endtask
 
+  // One row against record k, returned for later checks
+  task automatic compare_row(input int record, input int row, input string what, output logic [63:0] value);
+    read_row(row, value);
+    check((value & cell_row_mask(record, row)) == (cell_row(record, row) & cell_row_mask(record, row)),
+          $sformatf("%s: cell-state row %0d reads 0x%016h, expected 0x%016h under mask 0x%016h",
+                    what, row, value, cell_row(record, row), cell_row_mask(record, row)));
+  endtask
+
   task automatic compare_kalman(input int record, input string what);
     expect_register(REG_PHASE, expected_kalman[2 * record][31:0], '1, {what, ": PHASE"});
     expect_register(REG_FREQUENCY, expected_kalman[2 * record + 1][31:0], '1, {what, ": FREQUENCY"});
@@ -726,10 +734,12 @@ module polcalock_tb;
   // ------------------------------------------------------------------------
   // Mark 1 opens half-frame 0, the first that the engine stores. Its
   // schedule starts 160 samples after mark 2 and runs the tracking passes,
-  // the filter update and the search.
+  // the filter update and the search. The loop is closed, so the update
+  // also sends a timer step, which the run follows up to mark 4.
   task automatic test_workload();
-    int cycles;
-    bit words_read [int];
+    int          cycles;
+    bit          words_read [int];
+    logic [63:0] previous [8];
     start_tracking(CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
     $display("FIGURE lanes %0d", lanes);
 
@@ -760,7 +770,9 @@ module polcalock_tb;
     finish_search("search of half-frame 0", cycles);
     $display("FIGURE search_cycles %0d", cycles);
     expect_register(REG_CELLS, cells_count(0), 32'hF0F, "CELLS after the search");
-    compare_rows(0, 0, 15, "rows after the schedule of half-frame 0");
+    for (int row = 0; row < 8; row++)
+      compare_row(0, row, "rows after the schedule of half-frame 0", previous[row]);
+    compare_rows(0, 8, 15, "rows after the schedule of half-frame 0");
 
     // Every 32nd bin, both ends and the bins around each candidate
     for (int bin = 0; bin < 480; bin += 32)
@@ -785,6 +797,7 @@ module polcalock_tb;
     compare_trace(511);
 
     check_closed_loop();
+    check_timer_step(previous);
   endtask
 
   // The filter of half-frame 0 sends one DAC word and one timer step
@@ -795,10 +808,8 @@ module polcalock_tb;
     longint word;
     phase = longint'($signed(expected_kalman[0][31:0]));
     frequency = longint'($signed(expected_kalman[1][31:0]));
-    word = 8192 - (frequency >>> int'(KALMAN_RESET[28:24]));
-    word = (word < 0) ? 0 : (word > 16383) ? 16383 : word;
-    step = phase >>> 8;
-    step = (step < -8) ? -8 : (step > 8) ? 8 : step;
+    word = next_dac_word(longint'(DAC_MID_SCALE), frequency);
+    step = timer_step(phase);
     expect_register(REG_PHASE, 32'(phase - 256 * step), '1, "PHASE after the closed-loop update");
     expect_register(REG_FREQUENCY, 32'(frequency), '1, "FREQUENCY after the closed-loop update");
     expect_register(REG_DAC_WORD, 32'(word), '1, "DAC_WORD after the closed-loop update");
@@ -806,17 +817,148 @@ module polcalock_tb;
           $sformatf("dac_data %0d after %0d loads, expected %0d after one", dac_data, u_monitor.dac_loads, word));
   endtask
 
-  task automatic compare_capture(input int row);
+  // A capture after a mark that a step moved by s samples holds the
+  // outputs n + s of the nominal half-frame.
+  task automatic compare_capture(input int row, input int shift = 0);
     logic [63:0] value;
     int          index;
     read_row(row, value);
-    index = 2 * (row - CAPTURE_FIRST_ROW);
-    check(value[31:0] == expected_capture[index][31:0],
-          $sformatf("capture sample %0d reads 0x%08h, expected 0x%08h", index, value[31:0],
-                    expected_capture[index][31:0]));
-    check(value[63:32] == expected_capture[index + 1][31:0],
-          $sformatf("capture sample %0d reads 0x%08h, expected 0x%08h", index + 1, value[63:32],
-                    expected_capture[index + 1][31:0]));
+    for (int half = 0; half < 2; half++) begin
+      index = 2 * (row - CAPTURE_FIRST_ROW) + half + shift;
+      if (index >= 0 && index < CAPTURE_SAMPLES)
+        check(value[32 * half +: 32] == expected_capture[index][31:0],
+              $sformatf("capture sample %0d reads 0x%08h, expected 0x%08h (output %0d)",
+                        index - shift, value[32 * half +: 32], expected_capture[index][31:0], index));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Timer step of the first closed-loop update
+  // ------------------------------------------------------------------------
+  // The step s sent in the schedule of half-frame 0 falls in half-frame 1,
+  // which ends at mark 3 with 9,600 + s samples. A capture armed before
+  // mark 3 shows that the mark moved by 16 * s rises. The schedule of
+  // half-frame 1 takes s off every stored offset and s * 256 off every
+  // phase measurement. It sends a step of its own that ends half-frame 2,
+  // so the frame pulse at mark 4 moves by 16 times both steps.
+  task automatic check_timer_step(input logic [63:0] previous [8]);
+    logic [63:0] value;
+    logic [63:0] expected;
+    longint      step;
+    longint      next_step;
+    longint      phase;
+    longint      frequency;
+    longint      word;
+    longint      stepped_mark;
+    step = timer_step(longint'($signed(expected_kalman[0][31:0])));
+    word = next_dac_word(longint'(DAC_MID_SCALE), longint'($signed(expected_kalman[1][31:0])));
+    $display("timer step %0d in half-frame 1", step);
+    check(step != 0, "the first closed-loop update sends no timer step");
+    stepped_mark = mark_rise(3) + 16 * step;
+    u_monitor.expect_step(step);
+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM);
+
+    // The short or long half-frame is valid and tracked
+    wait_rise(stepped_mark + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd2, '1, "HALF_FRAMES after the stepped half-frame");
+    expect_register(REG_BROKEN_FRAMES, 32'd0, '1, "BROKEN_FRAMES after the stepped half-frame");
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "locked after the stepped half-frame");
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[2][11:0]), '1, "AGC_GAIN in half-frame 2");
+
+    // Offsets move by one at most, then lose the step
+    for (int row = 0; row < 8; row++) begin
+      read_row(row, value);
+      expected = cell_row(1, row);
+      if (expected[16])
+        expected[13:0] = 14'(wrap_offset(int'(expected[13:0]) - int'(step)));
+      check((value & cell_row_mask(1, row)) == (expected & cell_row_mask(1, row)),
+            $sformatf("row %0d reads 0x%016h after the stepped half-frame, expected 0x%016h under mask 0x%016h",
+                      row, value, expected, cell_row_mask(1, row)));
+      if (previous[row][16])
+        check(value[16] && offset_distance(int'(value[13:0]), wrap_offset(int'(previous[row][13:0]) - int'(step))) <= 1,
+              $sformatf("row %0d offset %0d after a step of %0d from offset %0d", row, value[13:0], step,
+                        previous[row][13:0]));
+    end
+
+    // Filter update with the corrected phase measurements
+    stepped_filter(step, phase, frequency, next_step);
+    word = next_dac_word(word, frequency);
+    $display("timer step %0d in half-frame 2", next_step);
+    expect_register(REG_PHASE, 32'(phase), '1, "PHASE after the stepped half-frame");
+    expect_register(REG_FREQUENCY, 32'(frequency), '1, "FREQUENCY after the stepped half-frame");
+    expect_register(REG_DAC_WORD, 32'(word), '1, "DAC_WORD after the stepped half-frame");
+    u_monitor.expect_step(next_step);
+
+    // Outputs after the stepped mark
+    wait_rise(stepped_mark + 16 * CAPTURE_SAMPLES + 400);
+    expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h3F, "CAPTURE_ARM reads 0 after the capture at mark 3");
+    for (int row = CAPTURE_FIRST_ROW; row < CAPTURE_FIRST_ROW + 16; row++)
+      compare_capture(row, int'(step));
+    check(dac_data == 14'(word) && u_monitor.dac_loads == 2,
+          $sformatf("dac_data %0d after %0d loads, expected %0d after two", dac_data, u_monitor.dac_loads, word));
+
+    // Frame pulse at mark 4, waited for past the largest move of two steps
+    wait_rise(mark_rise(4) + 2 * 8 * 16 + 8);
+    check(u_monitor.frames == 3 && u_monitor.last_pulse_rise == mark_rise(4) + 16 * (step + next_step),
+          $sformatf("frame pulse %0d at rise %0d, expected frame pulse 3 at %0d (steps %0d and %0d)",
+                    u_monitor.frames, u_monitor.last_pulse_rise, mark_rise(4) + 16 * (step + next_step),
+                    step, next_step));
+  endtask
+
+  // Filter of half-frame 1 after the step of half-frame 0. Record 1 of the
+  // model has the loop open, so it gives the tracking results and the
+  // frequency-error term, and the step enters through phi and every d_i.
+  task automatic stepped_filter(input longint step, output longint phase, output longint frequency,
+                                output longint next_step);
+    longint phase_open;
+    longint frequency_open;
+    longint weight;
+    longint sum_open;
+    longint sum_stepped;
+    longint measured;
+    longint predicted;
+    longint innovation;
+    longint cfo_term;
+    int     phase_shift;
+    int     freq_shift;
+    phase_open = longint'($signed(expected_kalman[0][31:0]));
+    frequency_open = longint'($signed(expected_kalman[1][31:0]));
+    phase_shift = int'(KALMAN_RESET[4:0]);
+    freq_shift = int'(KALMAN_RESET[12:8]);
+
+    // Quality-weighted phase sums at the offsets of the passes
+    weight = 0;
+    sum_open = 0;
+    sum_stepped = 0;
+    for (int row = 0; row < 8; row++)
+      if (cell_row(0, row)[16]) begin
+        longint quality;
+        check(cell_row(1, row)[16] == 1'b1, $sformatf("record 1 drops the cell of row %0d", row));
+        quality = longint'(cell_row(1, row)[35:20]);
+        measured = wrap_phase((longint'(cell_row(0, row)[13:0]) - longint'(TARGET_RESET)) * 256 +
+                              longint'($signed(cell_row(1, row)[51:36])));
+        weight += quality;
+        sum_open += quality * measured;
+        sum_stepped += quality * (measured - 256 * step);
+      end
+    check(weight > 0, "record 1 tracks no cell");
+    if (weight == 0)
+      weight = 1;
+
+    // The open-loop update reproduces record 1 and yields the CFO term
+    predicted = saturate24(phase_open + frequency_open);
+    innovation = qdiv32(sum_open, weight) - predicted;
+    check(saturate24(predicted + (innovation >>> phase_shift)) == longint'($signed(expected_kalman[2][31:0])),
+          "the bench's filter arithmetic does not reproduce PHASE of record 1");
+    cfo_term = longint'($signed(expected_kalman[3][31:0])) - frequency_open - (innovation >>> freq_shift);
+
+    // Update from the stepped phase
+    predicted = saturate24(phase_open - 256 * step + frequency_open);
+    innovation = qdiv32(sum_stepped, weight) - predicted;
+    phase = saturate24(predicted + (innovation >>> phase_shift));
+    frequency = saturate24(frequency_open + (innovation >>> freq_shift) + cfo_term);
+    next_step = timer_step(phase);
+    phase -= 256 * next_step;
   endtask
 
   task automatic compare_trace(input int word);
@@ -904,10 +1046,43 @@ module polcalock_tb;
 
   // phi + omega in 24 bits, sign-extended
   function automatic logic [31:0] predicted_phase(input logic [31:0] phase, input logic [31:0] frequency);
-    longint sum;
-    sum = longint'($signed(phase)) + longint'($signed(frequency));
-    sum = (sum > 64'sd8388607) ? 64'sd8388607 : (sum < -64'sd8388608) ? -64'sd8388608 : sum;
-    return 32'(sum);
+    return 32'(saturate24(longint'($signed(phase)) + longint'($signed(frequency))));
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Filter arithmetic
+  // ------------------------------------------------------------------------
+  function automatic longint saturate24(input longint value);
+    return (value > 64'sd8388607) ? 64'sd8388607 : (value < -64'sd8388608) ? -64'sd8388608 : value;
+  endfunction
+
+  // Truncated toward zero and saturated to 24 bits, for a positive divisor
+  function automatic longint qdiv32(input longint numerator, input longint denominator);
+    longint quotient;
+    quotient = ((numerator < 0) ? -numerator : numerator) / denominator;
+    quotient = (quotient > 64'sd8388607) ? 64'sd8388607 : quotient;
+    return (numerator < 0) ? -quotient : quotient;
+  endfunction
+
+  // Into [-4800 * 256, 4800 * 256)
+  function automatic longint wrap_phase(input longint value);
+    longint wrapped;
+    wrapped = (value + 4800 * 256) % (9600 * 256);
+    if (wrapped < 0)
+      wrapped += 9600 * 256;
+    return wrapped - 4800 * 256;
+  endfunction
+
+  function automatic longint timer_step(input longint phase);
+    longint step;
+    step = phase >>> 8;
+    return (step < -8) ? -8 : (step > 8) ? 8 : step;
+  endfunction
+
+  function automatic longint next_dac_word(input longint word, input longint frequency);
+    longint next;
+    next = word - (frequency >>> int'(KALMAN_RESET[28:24]));
+    return (next < 0) ? 0 : (next > 16383) ? 16383 : next;
   endfunction
 
   // ------------------------------------------------------------------------
@@ -1004,6 +1179,11 @@ module polcalock_tb;
       1:       return host_row(1, 3000);
       default: return host_row(2, 7000);
     endcase
+  endfunction
+
+  // One correction of 9,600, as the tracker applies it
+  function automatic int wrap_offset(input int offset);
+    return (offset < 0) ? offset + 9600 : (offset >= 9600) ? offset - 9600 : offset;
   endfunction
 
   function automatic int offset_distance(input int a, input int b);
