@@ -1,0 +1,11 @@
+// ==========================================================================
+// bondpad_70x70.sv  Empty model of the layout's bond pad
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module bondpad_70x70 (
+  input wire pad
+);
+
+endmodule
