@@ -20,83 +20,85 @@ specification was written.
 
 The first-round findings are listed below with their fix and coverage.
 
-=====  ========  ====================================  ==============================  ==============================
-Case   Severity  Failing case                          Fix                             Covered by
-=====  ========  ====================================  ==============================  ==============================
-DR1    serious   A tracked cell at offset 9,550 reads  The boundary schedule starts    bench ``test=boundary``: a
-                 its late taps up to sample 9,678,     160 samples after the mark, so  cell at 9,550 tracked, early,
-                 which were not yet stored when the    every sample up to offset       prompt and late results
-                 schedule began at the mark, so its    9,599 + 129 is stored; the      against the model
+=====  ========  ====================================  ================================  ==============================
+Case   Severity  Failing case                          Fix                               Covered by
+=====  ========  ====================================  ================================  ==============================
+DR1    serious   A tracked cell at offset 9,550 reads  The boundary schedule starts      bench ``test=boundary``: a
+                 its late taps up to sample 9,678,     160 samples after the mark, so    cell at 9,550 tracked, early,
+                 which were not yet stored when the    every sample up to offset         prompt and late results
+                 schedule began at the mark, so its    9,599 + 129 is stored; the        against the model
                  errors were computed on 8.5 ms old    history still holds the whole
                  samples.                              range at 12 lanes.
-DR2    serious   A read of a BIST status register had  Eight turnaround clocks (800    bench ``test=spi``: register
-                 to drive data bit 31 on the edge that ns) between address and data;   and window reads in the first
-                 sampled the last address bit, before  the word returns as held data.  transfer after reset and back
-                 the core could fetch it.                                              to back at 10 MHz
-DR3    serious   An engine reset restarted the core's  The output timer marks each     bench ``test=engine_reset``
-                 half-frame count while the output     half-frame start; the mark      and ``test=rx_reset``: frame
-                 timer ran on, so the filter's next    rides through the FIFO as bit   pulse and 1PPS keep their
-                 phase landed in another time base     16 and the core takes its       phase, tracking returns
+DR2    serious   A read of a BIST status register had  Eight turnaround clocks (800      bench ``test=reset_chip`` and
+                 to drive data bit 31 at the edge      ns) between address and data;     ``test=spi_abort``: register
+                 that sampled the last address bit,    the word returns as held data.    and window reads in the first
+                 before the core could fetch it.                                         transfer after reset and back
+                                                                                         to back at 10 MHz
+DR3    serious   An engine reset restarted the core's  The output timer marks each       bench ``test=reset_engine``
+                 half-frame count while the output     half-frame start; the mark        and ``test=reset_rx``: frame
+                 timer ran on, so the filter's next    rides through the FIFO as bit     pulse and 1PPS keep their
+                 phase landed in another time base     16 and the core takes its         phase, tracking returns
                  and the pulses moved by up to 10 ms.  boundaries from it.
-DR4    serious   A reset synchronizer on the stopped   The SPI logic is reset while    bench: an SPI access in the
-                 ``spi_sclk`` held the SPI logic in    ``spi_cs_n`` is high and        first transfer after each
-                 reset through the first two clocks    released by its fall; recovery  reset ends, in every reset run
+DR4    serious   A reset synchronizer on the stopped   The SPI logic is reset while      bench: an SPI access in the
+                 ``spi_sclk`` held the SPI logic in    ``spi_cs_n`` is high and          first transfer after each
+                 reset through the first two clocks    released by its fall; recovery    reset ends, in every reset run
                  of the next transfer.                 is timed against ``spi_sclk``.
-DR5    serious   One stall per history write made a    Words are written in cycles     bench ``test=workload``:
-                 2.0 ms search 120 cycles long, and    when their bank is outside the  ``FIGURE search_cycles`` and
-                 lane counts that do not divide 9,600  read window; ``LANES`` is one   the locked goal
+DR5    serious   One stall per history write made a    Words are written in cycles       bench ``test=workload``:
+                 2.0 ms search 120 cycles long, and    when their bank is outside the    ``FIGURE search_cycles`` and
+                 lane counts that do not divide 9,600  read window; ``LANES`` is one     the locked goal
                  added partial passes.                 of 12, 15, 16, 20, 24.
-DR6    minor     The receive-path reset returned the   ``output_timer`` is reset by    bench ``test=rx_reset``:
-                 DAC word to its reset code and        ``rst_n`` alone and reloads the ``dac_data`` holds across the
-                 restarted the pulses.                 held word on leaving reset.     reset
-DR7    minor     In ``func`` each chain's last flop    Each ``scan_out`` is gated by   ``signoff run --early`` and
-                 drove ``scan_out`` with no output     ``scan_en``, which case         the constrained check in every
-                 delay, an unconstrained endpoint.     analysis holds at 0.            mode
-DR8    minor     The macros' Liberty has no arc from   Case analysis on the BIST       the exceptions and slack checks
-                 ``A_BIST_EN``, so case analysis on    enable register's Q;            in ``bist``
+DR6    minor     The receive-path reset returned the   ``output_timer`` is reset by      bench ``test=reset_rx``:
+                 DAC word to its reset code and        ``rst_n`` alone and reloads the   ``dac_data`` holds across the
+                 restarted the pulses.                 held word on leaving reset.       reset
+DR7    minor     In ``func`` each chain's last flop    Each ``scan_out`` is gated by     ``signoff run --early`` and
+                 drove ``scan_out`` with no output     ``scan_en``, which case           the constrained check in every
+                 delay, an unconstrained endpoint.     analysis holds at 0.              mode
+DR8    minor     The macros' Liberty has no arc from   Case analysis on the BIST         the exceptions and slack checks
+                 ``A_BIST_EN``, so case analysis on    enable register's Q;              in ``bist``
                  that pin changed no path.             ``A_BIST_CLK`` shares the leaf
                                                        of ``A_CLK``.
-DR9    minor     The 10 pF board load exceeds the      The pad pins are listed as      the electrical check
+DR9    minor     The 10 pF board load exceeds the      The pad pins are listed as        the electrical check
                  output pads' 2.1 pF Liberty limit.    macro pins held to the SDC's
                                                        load, inside the tables' range.
-DR10   minor     SRAM input hold of up to 0.99 ns      The SRAM clock pins arrive      hold at every corner after the
-                 against about 0.4 ns of clock to      about 0.7 ns before their       clock tree, and the count of
-                 output would need about 1,450 delay   flip-flops.                     hold buffers in the run record
+DR10   minor     SRAM input hold of up to 0.99 ns      The SRAM clock pins arrive        hold at every corner after the
+                 against about 0.4 ns of clock to      about 0.7 ns before their         clock tree, and the count of
+                 output would need about 1,450 delay   flip-flops.                       hold buffers in the run record
                  chains.
-DR11   minor     The access time was quoted at ideal   The plan uses 6.5 ns; the read  placed timing of the read-
-                 slew and load (6.42 ns).              stage keeps about 1.2 ns.       capture registers at the slow
-                                                                                       corner
-=====  ========  ====================================  ==============================  ==============================
+DR11   minor     The access time was quoted at ideal   The plan uses 6.5 ns; the read    placed timing of the read-
+                 slew and load (6.42 ns).              stage keeps about 1.2 ns.         capture registers at the slow
+                                                                                         corner
+=====  ========  ====================================  ================================  ==============================
 
 3. Second round
 ===============
 
 The second-round cases are listed below in the same form.
 
-=====  ========  ====================================  ==============================  ==============================
-Case   Severity  Failing case                          Fix                             Covered by
-=====  ========  ====================================  ==============================  ==============================
-R1     serious   After an odd number of updates the    The held DAC word, timer step   bench ``test=engine_reset``:
-                 handshake toggle is 1. An engine      and toggle are core registers   odd number of DAC updates,
-                 reset cleared it, and the output      reset by ``rst_n`` only; the    then engine reset, no
-                 timer loaded the cleared word as a    filter restarts from the held   ``dac_load`` and ``dac_data``
-                 new update.                           word.                           unchanged
-R2     serious   A timer step of 3 samples moved       Steps take effect at a known    the Kalman filter's model
-                 every tracked cell, but the tracker   boundary; the tracker and       comparison, and bench
-                 kept its offsets and the filter       filter subtract the step from   ``test=loop`` with the loop
-                 corrected the same error twice.       offsets and measured phase      closed
+=====  ========  ====================================  ================================  ==============================
+Case   Severity  Failing case                          Fix                               Covered by
+=====  ========  ====================================  ================================  ==============================
+R1     serious   After an odd number of updates the    The held DAC word, timer step     bench ``test=reset_engine``:
+                 handshake toggle is 1. An engine      and toggle are core registers     odd number of DAC updates,
+                 reset cleared it, and the output      reset by ``rst_n`` only; the      then engine reset, no
+                 timer loaded the cleared word as a    filter restarts from the held     ``dac_load`` and ``dac_data``
+                 new update.                           word.                             unchanged
+R2     serious   A timer step of 3 samples moved       Steps take effect at a known      bench ``test=workload``: the
+                 every tracked cell, but the tracker   boundary; the tracker and         loop sends a step of -8; the
+                 kept its offsets and the filter       filter subtract the step from     mark moves by 16 x s cycles,
+                 corrected the same error twice.       offsets and measured phase        and offsets and phase lose s
                                                        (specification section 4.4).
-R3     serious   Samples lost in a receive-path reset  A half-frame whose sample       bench ``test=rx_reset``:
-                 shifted the offsets in the rest of    count is wrong or that saw a    ``BROKEN_FRAMES`` counts it,
-                 the half-frame, and the search        drop or reset is broken; it     no promotion, the filter
-                 promoted a false position.            gets no search and no tracking  coasts
+R3     serious   Samples lost in a receive-path reset  A half-frame whose sample         bench ``test=reset_rx``:
+                 shifted the offsets in the rest of    count is wrong or that saw a      ``BROKEN_FRAMES`` counts it,
+                 the half-frame, and the search        drop or reset is broken; it       no promotion, the filter
+                 promoted a false position.            gets no search and no tracking    coasts
                                                        (section 4.5).
-R4     serious   Resetting one side of the FIFO        Either soft reset clears both   bench ``test=rx_reset`` and
-                 alone made the other side read stale  sides together, and the write   ``test=engine_reset``; the
-                 entries and possibly an old mark.     side starts only after the read FIFO's own unit test
+R4     serious   Resetting one side of the FIFO        Either soft reset clears both     bench ``test=reset_rx`` and
+                 alone made the other side read stale  sides together, and the write     ``test=reset_engine``; the
+                 entries and possibly an old mark.     side starts only after the read   FIFO's own unit test
                                                        side has left reset.
-R5     serious   Scan capture was timed in no mode,    A ``capture`` timing mode:      sign-off slack in ``capture``
-                 so hold between domains running from  ``test_mode`` = 1,              at the slow and fast corners
+R5     serious   Scan capture was timed in no mode,    A ``capture`` timing mode:        sign-off slack in ``capture``
+                 so hold between domains running from  ``test_mode`` = 1,                at the slow and fast corners
                  one tester clock went unchecked.      ``scan_en`` = 0, ``core_clk``
                                                        at 50 ns on all domains.
-=====  ========  ====================================  ==============================  ==============================
+=====  ========  ====================================  ================================  ==============================
+

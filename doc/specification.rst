@@ -132,20 +132,20 @@ data and a status byte that names the cause (``doc/interface.rst``).
 
 Each mode has its own SDC, with the same clock names.
 
-==========  =============================  =================================
-Mode        Pins and registers             Clocks
-==========  =============================  =================================
-``func``    ``test_mode`` = 0,             all three as in 2.1
-            ``scan_en`` = 0
-``shift``   ``test_mode`` = 1,             ``core_clk`` at 50 ns drives every
-            ``scan_en`` = 1                flip-flop through the test muxes
-``bist``    ``test_mode`` = 0,             as ``func``; case analysis on the
-            ``scan_en`` = 0,               output of the BIST enable
-            ``BIST_CTRL.ENABLE`` = 1       register
-``capture`` ``test_mode`` = 1,             ``core_clk`` at 50 ns on all
-            ``scan_en`` = 0                domains, paths between the former
-                                           domains timed
-==========  =============================  =================================
+===========  =============================  =================================
+Mode         Pins and registers             Clocks
+===========  =============================  =================================
+``func``     ``test_mode`` = 0,             all three as in 2.1
+             ``scan_en`` = 0
+``shift``    ``test_mode`` = 1,             ``core_clk`` at 50 ns drives every
+             ``scan_en`` = 1                flip-flop through the test muxes
+``bist``     ``test_mode`` = 0,             as ``func``; case analysis on the
+             ``scan_en`` = 0,               output of the BIST enable
+             ``BIST_CTRL.ENABLE`` = 1       register
+``capture``  ``test_mode`` = 1,             ``core_clk`` at 50 ns on all
+             ``scan_en`` = 0                domains, paths between the former
+                                            domains timed
+===========  =============================  =================================
 
 The ``capture`` mode times the scan capture cycle. In it the three domains
 run from one clock through separate trees and muxes, so paths between them
@@ -530,13 +530,13 @@ absorbs and which also helps the read stage.
 Every memory is a kit macro behind a wrapper that ties ``A_DLY`` to 1 and the
 bit masks to all ones.
 
-==================  ==================================  ===================
-Memory              Macro                               Size (um)
-==================  ==================================  ===================
+==================  ===================================  ===================
+Memory              Macro                                Size (um)
+==================  ===================================  ===================
 History, 8 banks    ``RM_IHPSG13_1P_512x64_c2_bm_bist``  784.48 x 191.34
 Cell state          ``RM_IHPSG13_1P_256x64_c2_bm_bist``  784.48 x 118.78
 Peak trace          ``RM_IHPSG13_1P_512x32_c2_bm_bist``  416.64 x 191.34
-==================  ==================================  ===================
+==================  ===================================  ===================
 
 6.2 Peak trace
 --------------
@@ -631,24 +631,24 @@ recomputes them from the netlist at every run.
 8.2 Regions
 -----------
 
-=============  ====================================================
-Region         Contents
-=============  ====================================================
-South band     ``rx_capture`` beside the rx pads, ``sample_fifo``,
-(about 200 um) ``decimator``, ``agc``, ``output_timer`` at the
-               south-east beside the DAC pads
-History block  two columns of four 512 x 64 banks against the west
-(about 1,000   and east core edges, in facing pairs, each pair's pins
-um)            facing a 100 um bank channel with the capture
-               registers, write staging and BIST collars
-Central        ``history_reader``, ``window_rotator``,
-channel        ``reference_sequencer`` and the lanes
+==============  ====================================================
+Region          Contents
+==============  ====================================================
+South band      ``rx_capture`` beside the rx pads, ``sample_fifo``,
+(about 200 um)  ``decimator``, ``agc``, ``output_timer`` at the
+                south-east beside the DAC pads
+History block   two columns of four 512 x 64 banks against the west
+(about 1,000    and east core edges, in facing pairs, each pair's pins
+um)             facing a 100 um bank channel with the capture
+                registers, write staging and BIST collars
+Central         ``history_reader``, ``window_rotator``,
+channel         ``reference_sequencer`` and the lanes
 (about 670 um)
-North band     ``cell_manager``, ``tracker``, ``kalman_filter``,
-               ``peak_detector``, ``register_file``,
-               ``mbist_controller``, cell-state and trace macros on
-               the north edge, pins facing south
-=============  ====================================================
+North band      ``cell_manager``, ``tracker``, ``kalman_filter``,
+                ``peak_detector``, ``register_file``,
+                ``mbist_controller``, cell-state and trace macros on
+                the north edge, pins facing south
+==============  ====================================================
 
 The Kalman filter sits north of the macro field while the DAC pads are south.
 Its word crosses to ``output_timer`` as held data with a toggle, so the long

@@ -83,32 +83,34 @@ edge.
 3.1 Receive path
 ----------------
 
-=========================  =====  ===================  =====================
-Signal                     Width  From -> to           Meaning
-=========================  =====  ===================  =====================
-``boundary``               1      timer -> capture     half-frame start, one
-                                                       rx cycle
-``sample_valid``           1      capture -> fifo      a sample (rx)
-``sample_word``            17     capture -> fifo      {mark, I, Q}
-``frame_seen``             1      capture -> fifo      ``rx_frame`` sampled
-                                                       by a register that only
-                                                       ``timer_rst_n`` resets
-``fifo_valid``             1      fifo -> decimator    word available (core)
+=========================  =====  =====================  =====================
+Signal                     Width  From -> to             Meaning
+=========================  =====  =====================  =====================
+``boundary``               1      timer -> capture       half-frame start, one
+                                                         rx cycle
+``sample_valid``           1      capture -> fifo        a sample (rx)
+``sample_word``            17     capture -> fifo        {mark, I, Q}
+``frame_seen``             1      capture -> fifo        ``rx_frame`` sampled
+                                                         by a register that only
+                                                         ``timer_rst_n`` resets
+``fifo_valid``             1      fifo -> decimator      word available (core)
 ``fifo_word``              17     fifo -> decimator
-``fifo_pop``               1      decimator -> fifo    take the word
-                                                       (combinational)
-``drop_pulse``             1      fifo -> regfile,     one core cycle per
-                                  cell_manager         dropped sample
-``dec_valid``, ``dec_i``,  1, 16, decimator -> agc     decimated sample
-``dec_q``, ``dec_mark``    16, 1
-``smp_valid``, ``smp_i``,  1, 8,  agc -> writer        stored sample
-``smp_q``, ``smp_mark``    8, 1
-``agc_gain``               12     agc -> regfile       current gain
-``capture_arm``            1      regfile ->           pulse: arm a capture
+``fifo_pop``               1      decimator -> fifo      take the word
+                                                         (combinational)
+``drop_pulse``             1      fifo -> regfile,       one core cycle per
+                                  cell_manager           dropped sample
+``dec_valid``              1      decimator -> agc       decimated sample
+``dec_i``, ``dec_q``       16     decimator -> agc
+``dec_mark``               1      decimator -> agc
+``smp_valid``              1      agc -> writer          stored sample
+``smp_i``, ``smp_q``       8      agc -> writer
+``smp_mark``               1      agc -> writer
+``agc_gain``               12     agc -> regfile         current gain
+``capture_arm``            1      regfile ->             pulse: arm a capture
                                   cell_manager
-``capture_done``           1      cell_manager ->      level, until re-armed
+``capture_done``           1      cell_manager ->        level, until re-armed
                                   regfile
-=========================  =====  ===================  =====================
+=========================  =====  =====================  =====================
 
 3.2 History and lanes
 ---------------------

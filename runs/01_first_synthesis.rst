@@ -19,15 +19,15 @@ buffers and ties aside, comes nearest 31,000.
 The synthesis of ``tools/synth.tcl`` at the slow corner gave the counts
 below (``build/synth/cell_counts.txt``).
 
-==========================  ==========  ==========  ==========
-Figure                      16 lanes    12 lanes    Change
-==========================  ==========  ==========  ==========
-Logic cells                 43,006      36,252      -6,754
-Flip-flops                  10,128      9,296       -832
-Cells (buffers, ties aside) 53,134      45,548      -7,586
-Cell area (um2)             935,530     825,344     -110,186
-Scan-priced area (um2)      1,082,451   960,209     -122,242
-==========================  ==========  ==========  ==========
+============================  ==========  ==========  ==========
+Figure                        16 lanes    12 lanes    Change
+============================  ==========  ==========  ==========
+Logic cells                   43,006      36,252      -6,754
+Flip-flops                    10,128      9,296       -832
+Cells (buffers, ties aside)   53,134      45,548      -7,586
+Cell area (um2)               935,530     825,344     -110,186
+Scan-priced area (um2)        1,082,451   960,209     -122,242
+============================  ==========  ==========  ==========
 
 The lanes take about 700 cells each, and the units other than the lanes
 already hold about 42,000 cells. No allowed lane count reaches 31,000, and
