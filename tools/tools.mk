@@ -86,6 +86,64 @@ sim-gates: $(SYNTH_NETLIST)
 		$(RTL_PKG) $(SYNTH_NETLIST) $(BENCH) --top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
 
 # ==========================================================================
+# Layout netlist simulation
+# ==========================================================================
+
+# Scan shift and reset checks of a layout netlist, the routed one once it
+# exists: make scan-sim SIM_NETLIST=FILE
+SIM_NETLIST  ?= $(firstword $(wildcard $(BUILD)/layout/final.v) $(BUILD)/layout/6_detail_place.v)
+SCAN_CHAINS  ?= $(BUILD)/layout/scan_chains.txt
+GATE_SIM_DIR := $(BUILD)/gate_sim
+GATE_SIM      = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads 4 --build-threads 4 --seed $(SEED) \
+                $(CELL_MODELS) $(SRAM_MODELS) tests/netlist/bondpad_70x70.sv $(SIM_NETLIST)
+
+# Run the simulator into a log and print its summary lines and runtime,
+# or the log's tail where it printed no result. The check in the third
+# argument finds the simulator's exit code in the shell variable status.
+define gate_sim_run
+	@mkdir -p $(GATE_SIM_DIR)
+	@echo "netlist $(SIM_NETLIST)"
+	@start=$$(date +%s); \
+	$(GATE_SIM) $(1) > $(2) 2>&1; status=$$?; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(2); \
+	grep -h "^chain \|^unknown \|^CHAINS \|^XPROP \|^ERROR\|^runtime" $(2); \
+	grep -q "^CHAINS \|^XPROP " $(2) || tail -20 $(2); \
+	$(3)
+endef
+
+$(GATE_SIM_DIR)/scan/scan_lengths.svh: scripts/scan_lengths.py $(SCAN_CHAINS)
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py --chains $(SCAN_CHAINS) -o $@
+
+# Chain 2 expected one flop longer than it is
+$(GATE_SIM_DIR)/scan_fault/scan_lengths.svh: scripts/scan_lengths.py $(SCAN_CHAINS)
+	@mkdir -p $(@D)
+	python3 scripts/scan_lengths.py --chains $(SCAN_CHAINS) --adjust 2=+1 -o $@
+
+.PHONY: scan-sim scan-sim-fault xprop-sim xprop-sim-fault
+
+scan-sim: $(GATE_SIM_DIR)/scan/scan_lengths.svh $(SIM_NETLIST)
+	$(call gate_sim_run,-I $(<D) tests/scan/scan_shift_tb.sv --top scan_shift_tb,$(GATE_SIM_DIR)/scan.log,\
+		test $$status -eq 0 && grep -q "^CHAINS PASS" $(GATE_SIM_DIR)/scan.log)
+
+scan-sim-fault: $(GATE_SIM_DIR)/scan_fault/scan_lengths.svh $(SIM_NETLIST)
+	$(call gate_sim_run,-I $(<D) tests/scan/scan_shift_tb.sv --top scan_shift_tb,$(GATE_SIM_DIR)/scan_fault.log,\
+		if test $$status -eq 0; then echo "the scan test passed a wrong chain length"; exit 1; fi)
+	grep -q "^chain 2 .* FAIL$$" $(GATE_SIM_DIR)/scan_fault.log
+	test $$(grep -c "^chain [013] .* pass$$" $(GATE_SIM_DIR)/scan_fault.log) -eq 3
+	grep -q "^CHAINS FAIL" $(GATE_SIM_DIR)/scan_fault.log
+
+xprop-sim: $(SIM_NETLIST)
+	$(call gate_sim_run,tests/xprop/xprop_tb.sv --top xprop_tb,$(GATE_SIM_DIR)/xprop.log,\
+		test $$status -eq 0 && grep -q "^XPROP PASS" $(GATE_SIM_DIR)/xprop.log)
+
+# rst_n never asserted, so the registers stay unknown
+xprop-sim-fault: $(SIM_NETLIST)
+	$(call gate_sim_run,tests/xprop/xprop_tb.sv --top xprop_tb +no_reset,$(GATE_SIM_DIR)/xprop_fault.log,\
+		if test $$status -eq 0; then echo "the reset check passed a netlist never reset"; exit 1; fi)
+	grep -q "^XPROP FAIL .*dac_data.*frame_pulse" $(GATE_SIM_DIR)/xprop_fault.log
+
+# ==========================================================================
 # Layout
 # ==========================================================================
 
