@@ -184,3 +184,120 @@ eqcheck-placed: $(PLACED).odb
 
 ci: model-test signoff-ci dplace check-placed check-placed-fault check-floorplan \
     check-floorplan-fault early eqcheck-placed
+
+# ==========================================================================
+# GDS, density and full DRC
+# ==========================================================================
+
+KLAYOUT      ?= klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+FINAL        := $(LAYOUT_DIR)/final
+
+.PHONY: gds density drc handoff pads
+
+# The routing stage writes the final views beside its database.
+$(FINAL).def $(FINAL).odb $(FINAL).v: $(LAYOUT_DIR)/8_route.odb ;
+
+# The platform holds the LEF of two of the three macros, the kit all of
+# them. Every layout is the kit's, except the bond pad's.
+macro_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef) $(KIT)/sg13g2_sram/lef/$(1).lef)
+GDS_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+             $(foreach macro,$(MACROS),$(call macro_lef,$(macro)))
+GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+             $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds) \
+             $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+GDS_DEF   ?= $(FINAL).def
+GDS_FILE  ?= $(FINAL).gds
+
+# The seal ring's PCell needs the kit's technology loaded.
+$(GDS_FILE): flow/gds.py $(GDS_DEF)
+	@mkdir -p $(LOG_DIR)
+	@start=$$(date +%s); \
+	KLAYOUT_PATH=$(KIT_KLAYOUT) PDK=ihp-sg13g2 $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
+		-rd def_file=$(GDS_DEF) -rd gds_file=$@.part \
+		-rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(GDS_LEFS)" -rd cell_files="$(GDS_CELLS)" > $(LOG_DIR)/gds.log 2>&1 \
+		|| { grep -v "Box.destroy" $(LOG_DIR)/gds.log | tail -20; exit 1; }; \
+	mv $@.part $@; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/gds.log
+	@grep "^\[\|^runtime" $(LOG_DIR)/gds.log
+	@echo "$@: $$(( $$(stat -c %s $@) / 1000000 )) MB"
+
+gds: $(GDS_FILE)
+
+# The kit's decks, the density deck alone and the main rules apart from
+# density. The extra rules run on one core for over an hour at this size:
+# make drc DRC_OPTIONS=--mp=8 adds them.
+DRC_DECKS   := $(KIT_KLAYOUT)/tech/drc
+DENSITY_DIR := $(LAYOUT_DIR)/density
+DRC_DIR     := $(LAYOUT_DIR)/drc
+DRC_OPTIONS ?= --mp=8 --disable_extra_rules
+
+density: $(GDS_FILE)
+	rm -rf $(DENSITY_DIR)
+	@start=$$(date +%s); \
+	$(PYTHON) $(DRC_DECKS)/run_drc.py --path=$(abspath $(GDS_FILE)) --topcell=$(TOP) --density_only \
+		--density_thr=4 --run_dir=$(abspath $(DENSITY_DIR)) > $(LOG_DIR)/density.log 2>&1; \
+	echo "runtime $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/density.log
+	$(PYTHON) scripts/drc_summary.py --density $(DENSITY_DIR)
+
+drc: $(GDS_FILE)
+	rm -rf $(DRC_DIR)
+	@start=$$(date +%s); \
+	$(PYTHON) $(DRC_DECKS)/run_drc.py --path=$(abspath $(GDS_FILE)) --topcell=$(TOP) --no_density \
+		$(DRC_OPTIONS) --run_dir=$(abspath $(DRC_DIR)) > $(LOG_DIR)/drc.log 2>&1; \
+	echo "runtime $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/drc.log
+	$(PYTHON) scripts/drc_summary.py $(DRC_DIR)
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Each corner's timing view and parasitics come from a session of its own,
+# since with several corners loaded a view takes the slow corner's delays.
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DB      ?= $(FINAL).odb
+HANDOFF_NETLIST ?= $(FINAL).v
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_SDC     := $(patsubst constraints/%,$(HANDOFF_DIR)/constraints/%,$(wildcard constraints/*.sdc constraints/*.tcl))
+HANDOFF_VIEWS   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDC) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+define run_handoff
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@start=$$(date +%s); \
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(2) $(LAYOUT_RUN) $(1) > $(HANDOFF_DIR)/logs/$(3).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/logs/$(3).log; exit 1; }; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(HANDOFF_DIR)/logs/$(3).log
+	@grep -h "worst slack\|^runtime" $(HANDOFF_DIR)/logs/$(3).log | sed 's/^/$(3): /'
+endef
+
+$(HANDOFF_DIR)/$(TOP).lef: flow/abstract.tcl $(HANDOFF_DB)
+	$(call run_handoff,flow/abstract.tcl,,abstract)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: flow/handoff.tcl $(HANDOFF_DB) $(CONSTRAINTS)
+	$(call run_handoff,flow/handoff.tcl,HANDOFF_CORNER=$*,$*)
+
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/constraints/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_DIR) | grep -v "^total\|logs\|work"
+
+# ==========================================================================
+# Pads
+# ==========================================================================
+
+PAD_DEF ?= $(FINAL).def
+
+doc/pads.rst: scripts/pad_list.py $(PAD_DEF)
+	$(PYTHON) scripts/pad_list.py --def $(PAD_DEF) --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef -o $@
+
+pads: doc/pads.rst

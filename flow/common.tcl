@@ -34,8 +34,10 @@ proc open_corners {stage} {
     tool_settings
 }
 
-# Every mode's constraints, each mode timed at both corners
-proc read_modes {} {
+# Every mode's constraints, each mode timed at both corners. Behind a
+# clock tree the ports' budgets follow it.
+proc read_modes {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
     foreach mode $::timing_modes {
         read_sdc -mode $mode $::constraints_dir/$mode.sdc
     }
@@ -47,6 +49,15 @@ proc read_modes {} {
         }
     }
     source $::rc_script
+    if {$tree_built} { propagate_clocks }
+}
+
+proc propagate_clocks {} {
+    foreach mode $::timing_modes {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode [lindex $::timing_modes 0]
 }
 
 # The constraints again, once the ports' budgets can follow the tree
@@ -55,6 +66,43 @@ proc reread_modes {} {
     foreach mode $::timing_modes {
         read_sdc -mode $mode $::constraints_dir/$mode.sdc
     }
+}
+
+# Parasitics of the routed wires for the timer. The port nets have no
+# wires, only the pin shapes of pad and bond pad, whose capacitance the
+# pads' Liberty already holds. They keep the placement estimate, as in
+# sign-off's extraction, and every other net takes the extracted values.
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::rc_rules {*}$::extract_options
+    set spef $::layout_dir/routed.spef
+    write_spef $spef
+
+    set port_nets {}
+    foreach port [get_ports *] {
+        foreach net [get_nets -quiet -of_objects $port] { lappend port_nets [get_full_name $net] }
+    }
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    array set names {}
+    foreach {line index name} [regexp -all -inline -line {^\*(\d+) (\S+)$} $text] {
+        set names($index) [string map {\\ {}} $name]
+    }
+    set kept {}
+    set skip 0
+    foreach line [split $text \n] {
+        if {[regexp {^\*D_NET \*(\d+)} $line -> index]} {
+            set skip [expr {[info exists names($index)] && $names($index) in $port_nets}]
+        }
+        if {!$skip} { lappend kept $line }
+        if {$skip && [string match {\*END*} $line]} { set skip 0 }
+    }
+    set file [open $spef w]
+    puts $file [join $kept \n]
+    close $file
+
+    estimate_parasitics -placement
+    read_spef $spef
 }
 
 # Setup and hold of every scene

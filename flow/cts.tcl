@@ -22,7 +22,7 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
 # ==========================================================================
@@ -33,7 +33,7 @@ estimate_parasitics -placement
 # early and late edge, in ns
 proc clock_arrival {pin} {
     with_output_to_variable text { report_arrival -scene func_slow -digits 4 $pin }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
         error "no core_clk arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2}]
@@ -70,16 +70,20 @@ proc sram_registers {macro} {
     return [lsort -unique $clocks]
 }
 
-# Lead of a macro's clock pin over the mean of its registers
-proc sram_lead {macro} {
+# Mean arrival at a macro's registers, and the lead of its clock pin over
+# that mean
+proc register_arrival {macro} {
     set arrivals {}
     foreach pin $::sram_registers($macro) { lappend arrivals [clock_arrival $pin] }
-    return [expr {[mean $arrivals] - [clock_arrival [get_pins [get_full_name $macro]/A_CLK]]}]
+    return [mean $arrivals]
+}
+
+proc sram_lead {macro} {
+    return [expr {$::register_mean($macro) - [clock_arrival [get_pins [get_full_name $macro]/A_CLK]]}]
 }
 
 # Buffers of the core_clk tree with room for one load more: output pin,
-# arrival, and the place of the load nearest to where the lead buffer
-# would stand
+# arrival and the places of the loads
 proc tree_taps {} {
     set taps {}
     foreach inst [get_fanout -from [get_ports core_clk] -only_cells -flat] {
@@ -105,16 +109,17 @@ foreach macro $macros {
     set gate [get_cells -of_objects [get_pins -of_objects $clock_net -filter "direction == output"]]
     set gate_pin($macro) [get_pins [get_full_name $gate]/CLK]
     set sram_registers($macro) [sram_registers $macro]
+    set register_mean($macro) [register_arrival $macro]
     set lead [sram_lead $macro]
     puts [format "%-48s %4d registers, lead %6.3f ns" [get_full_name $macro] \
         [llength $sram_registers($macro)] $lead]
 }
 
-# Each clock gate takes its clock through a branch of its own: a buffer at
-# the gate, and a lead buffer beside a load of the tree net that it taps.
-# The tap is chosen by trial among those within reach whose arrival lies
-# ahead of the gate's target, and a buffer or two more at the gate trim an
-# early tap.
+# Each clock gate takes its clock through a branch of its own from an
+# earlier net of the tree: a buffer beside the tap, repeaters along the way
+# and a buffer at the gate. The tap is chosen by trial among those whose
+# arrival lies ahead of the gate's target, and small buffers at the gate
+# trim an early one. The registers' arrivals stay as the tree built them.
 set dbu [$block getDbUnitsPerMicron]
 
 proc nearest_place {places x y} {
@@ -129,31 +134,86 @@ proc nearest_place {places x y} {
     return [list $near $near_place]
 }
 
-proc move_buffer {name net place} {
-    disconnect_pin [get_nets -of_objects [get_pins $name/A]] $name/A
-    connect_pin $net $name/A
+proc place_cell {name x y} {
     set inst [[ord::get_db_block] findInst $name]
-    $inst setLocation {*}$place
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
 }
 
-# Cell between the net and the pin, placed at the pin
+# Cell between the net and the pin, placed at the pin. Its output net has
+# a name of its own, since parasitics files share one list of names for
+# nets and instances.
 proc insert_cell {name master pin} {
     make_instance $name $master
-    set net [make_net $name]
+    set net [make_net ${name}_out]
     set old [get_nets -of_objects $pin]
     disconnect_pin $old $pin
     connect_pin $net $pin
     connect_pin $net $name/X
     connect_pin $old $name/A
-    set inst [[ord::get_db_block] findInst $name]
-    $inst setLocation {*}[pin_xy $pin]
-    $inst setPlacementStatus PLACED
+    place_cell $name {*}[pin_xy $pin]
+}
+
+# Branch from the tap to the gate, in place of the one before
+proc build_branch {name tap place gate} {
+    set old [get_cells -quiet ${name}*]
+    if {[llength $old]} { remove_buffers $old }
+    lassign [pin_xy $gate] gate_x gate_y
+    lassign $place tap_x tap_y
+    set length [expr {(abs($gate_x - $tap_x) + abs($gate_y - $tap_y)) / double($::dbu)}]
+    set repeaters [expr {int(ceil($length / $::sram_repeater_distance)) - 1}]
+
+    # Repeaters stand along the tap's column, then along the gate's row,
+    # which is the bank channel for a bank.
+    insert_cell ${name}_gate $::sram_clock_buffer $gate
+    set pin [get_pins ${name}_gate/A]
+    set rise [expr {abs($gate_y - $tap_y)}]
+    for {set index $repeaters} {$index > 0} {incr index -1} {
+        insert_cell ${name}_repeater_$index $::sram_clock_buffer $pin
+        set way [expr {double($index) / ($repeaters + 1) * $length * $::dbu}]
+        if {$way <= $rise} {
+            set x $tap_x
+            set y [expr {$tap_y + ($gate_y > $tap_y ? $way : -$way)}]
+        } else {
+            set x [expr {$tap_x + ($gate_x > $tap_x ? $way - $rise : $rise - $way)}]
+            set y $gate_y
+        }
+        place_cell ${name}_repeater_$index $x $y
+        set pin [get_pins ${name}_repeater_$index/A]
+    }
+    insert_cell $name $::sram_clock_buffer $pin
+    disconnect_pin [get_nets -of_objects [get_pins $name/A]] $name/A
+    connect_pin [get_nets -of_objects $tap] $name/A
+    place_cell $name $tap_x $tap_y
+    return $length
 }
 
 proc measured_lead {macro} {
     estimate_parasitics -placement
     return [sram_lead $macro]
+}
+
+# Delay of a branch, tap to gate, as a line in its length fitted to the
+# branches tried so far
+set trials {}
+proc branch_delay {length} {
+    set count [llength $::trials]
+    if {$count < 2} { return [expr {0.25 + 0.0005 * $length}] }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_xx 0.0
+    set sum_xy 0.0
+    foreach trial $::trials {
+        lassign $trial x y
+        set sum_x  [expr {$sum_x + $x}]
+        set sum_y  [expr {$sum_y + $y}]
+        set sum_xx [expr {$sum_xx + $x * $x}]
+        set sum_xy [expr {$sum_xy + $x * $y}]
+    }
+    set spread [expr {$count * $sum_xx - $sum_x * $sum_x}]
+    if {$spread < 1.0} { return [expr {$sum_y / $count}] }
+    set slope [expr {max(0.0, ($count * $sum_xy - $sum_x * $sum_y) / $spread)}]
+    return [expr {($sum_y - $slope * $sum_x) / $count + $slope * $length}]
 }
 
 set taps [tree_taps]
@@ -162,54 +222,73 @@ foreach macro $macros {
     set pin $gate_pin($macro)
     set lead [sram_lead $macro]
     set desired [expr {[clock_arrival $pin] - ($sram_clock_advance - $lead)}]
-    set buffer sram_clock_$count
+    set branch sram_clock_$count
     incr count
-    insert_cell ${buffer}_gate $sram_clock_buffer $pin
-    insert_cell $buffer $sram_clock_buffer [get_pins ${buffer}_gate/A]
     lassign [pin_xy $pin] gate_x gate_y
 
-    # Taps in reach, nearest to a typical branch delay first
+    # Taps ahead of the target with room for a load, each with the place of
+    # its driver or load nearest to the gate
     set candidates {}
     foreach tap $taps {
         lassign $tap output arrival places
-        if {![llength $places]} { set places [list [pin_xy $output]] }
-        lassign [nearest_place $places $gate_x $gate_y] distance place
-        set ahead [expr {$desired - $arrival}]
-        if {$distance > $sram_tap_radius || $ahead < 0.2 || $ahead > 1.0} { continue }
-        lappend candidates [list [expr {abs($ahead - 0.45)}] $output $place]
+        if {[info exists added($output)] && [llength $places] + $added($output) >= $cts_cluster_size} { continue }
+        lassign [nearest_place [concat $places [list [pin_xy $output]]] $gate_x $gate_y] distance place
+        if {$desired - $arrival < 0.1} { continue }
+        lappend candidates [list $output $arrival $distance $place]
     }
+
+    # Trials, the likeliest tap first by the fitted delay, until one lands
+    # in the window. A lead above the target costs only trim buffers, so
+    # the least lead that reaches the target wins, else the largest.
     set best ""
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
-        lassign $candidate rank output place
-        move_buffer $buffer [get_nets -of_objects $output] $place
+    set tried {}
+    while {[llength $tried] < $sram_tap_trials && [llength $tried] < [llength $candidates]} {
+        set pick ""
+        foreach candidate $candidates {
+            lassign $candidate output arrival distance place
+            if {$output in $tried} { continue }
+            set miss [expr {abs($arrival + [branch_delay $distance] - $desired)}]
+            if {$pick eq "" || $miss < $pick_miss} {
+                set pick $candidate
+                set pick_miss $miss
+            }
+        }
+        lassign $pick output arrival distance place
+        lappend tried $output
+        set length [build_branch $branch $output $place $pin]
         set lead [measured_lead $macro]
-        set miss [expr {$sram_clock_advance - $lead}]
-        if {$miss > $sram_advance_window} { set miss [expr {2 * $miss}] }
-        if {$best eq "" || abs($miss) < $best_miss} {
+        lappend trials [list $length [expr {[clock_arrival $pin] - $arrival}]]
+
+        set reaches [expr {$lead >= $sram_clock_advance - $sram_advance_window}]
+        if {$best eq "" || ($reaches && (!$best_reaches || $lead < $best_lead)) ||
+            (!$reaches && !$best_reaches && $lead > $best_lead)} {
             set best [list $output $place]
-            set best_miss [expr {abs($miss)}]
+            set best_reaches $reaches
             set best_lead $lead
         }
+        if {abs($lead - $sram_clock_advance) <= $sram_advance_window} { break }
     }
-    if {$best eq ""} { error "no clock tap within $sram_tap_radius um of [get_full_name $pin]" }
-    move_buffer $buffer [get_nets -of_objects [lindex $best 0]] [lindex $best 1]
+    if {$best eq ""} { error "no clock tap ahead of [get_full_name $pin]" }
+    set length [build_branch $branch {*}$best $pin]
+    incr added([lindex $best 0])
     set lead [measured_lead $macro]
 
     # Trim an early tap
     set trims 0
-    while {$lead > $sram_clock_advance + $sram_advance_window && $trims < 2} {
-        insert_cell ${buffer}_trim_$trims sg13g2_buf_1 $pin
+    while {$lead > $sram_clock_advance + $sram_advance_window && $trims < $sram_trim_buffers} {
+        insert_cell ${branch}_trim_$trims $sram_trim_buffer $pin
         incr trims
         set trimmed [measured_lead $macro]
         if {abs($trimmed - $sram_clock_advance) > abs($lead - $sram_clock_advance)} {
-            remove_buffers [get_cells ${buffer}_trim_[expr {$trims - 1}]]
+            incr trims -1
+            remove_buffers [get_cells ${branch}_trim_$trims]
             set lead [measured_lead $macro]
             break
         }
         set lead $trimmed
     }
-    puts [format "%-48s lead %6.3f ns, tap %s, %d trim buffers" [get_full_name $macro] \
-        $lead [get_full_name [lindex $best 0]] $trims]
+    puts [format "%-48s lead %6.3f ns, tap %s, %4.0f um, %d trials, %d trim buffers" \
+        [get_full_name $macro] $lead [get_full_name [lindex $best 0]] $length [llength $tried] $trims]
 }
 
 foreach macro $macros {
@@ -234,7 +313,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
-report_scenes
 save_stage 7_cts
 report_stage cts
+estimate_parasitics -placement
+report_scenes

@@ -164,10 +164,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
 connect_by_abutment
 
-# Bond pads outside the ring, and the ports on them
+# Bond pads outside the ring, and the ports on them. A port takes one pin,
+# on its bond pad alone, since the router refuses a port with several.
 set all_pads [concat $south_pads $east_pads $north_pads $west_pads]
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] {*}$all_pads
-place_io_terminals */pad
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
 
 # The terminals land on the pads' top metal. Signal ports keep to the

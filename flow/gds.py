@@ -3,7 +3,6 @@
 # ==========================================================================
 
 import re
-import sys
 import time
 
 import pya
@@ -11,15 +10,16 @@ import pya
 start = time.time()
 
 
+# KLayout ends with status 0 on sys.exit with a message, so faults raise.
+def fail(text):
+    raise RuntimeError(text)
+
+
 def setting(name, default=None):
     value = globals().get(name, default)
     if value is None:
-        sys.exit(f"gds.py needs -rd {name}=...")
+        fail(f"gds.py needs -rd {name}=...")
     return value
-
-
-def um(value):
-    return int(round(value / dbu))
 
 
 def log(text):
@@ -38,48 +38,56 @@ tile_size  = float(setting("tile_size", "200"))
 # Layers and fill rules
 # ==========================================================================
 
-# GDS numbers of drawing layers
-ACTIV, GATPOLY, CONT, NSD, NWELL, NBULAY, PSD = 1, 5, 6, 7, 31, 32, 14
-EDGESEAL, NOFILL_ALL = 39, 160
+# GDS numbers of the drawing layers
+ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, NBULAY = 1, 5, 6, 7, 14, 31, 32
+EDGESEAL, NO_FILL = 39, 160
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
           "TopMetal1": 126, "TopMetal2": 134}
-DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
+DRAWING, PIN, BOUNDARY, FILLER, NOFILL, SLIT = 0, 2, 4, 22, 23, 24
 
 # Front-end fill: a GatPoly square over a smaller Activ square, so both
 # layers gain density from the same free area. The GatPoly square overlaps
 # the Activ square by 0.2 um on every side (GFil.j asks 0.18).
-FRONT_PITCH      = 5.7
 FRONT_POLY       = 4.8
 FRONT_ACTIV      = 4.4
+FRONT_GAP        = 0.9
 FRONT_CELL_SPACE = 1.5
-FRONT_SEAL_SPACE = 5.0
+SEAL_SPACE       = 5.0
 
-# Metal fill: layer, first square and pitch, second square and pitch for
-# what the first leaves, and space to drawn metal. TopMetal fill keeps
-# 3.05 um from drawn TopMetal, since exactly 3.0 (TM1Fil.c) fails on grid
-# rounding.
+# Metal fill by passes, each filling what the ones before leave: width,
+# height and gap between shapes, in um. The strips of 2 um fit between the
+# Metal1 rails of filler cells, and the thin strips run along each layer's
+# routing direction, between the routes. TopMetal fill keeps 3.05 um from
+# drawn TopMetal, since exactly 3.0 (TM1Fil.c) fails on grid rounding, and
+# stays sparse because the grid makes TopMetal1 dense already.
+ROWS       = [(4.0, 4.0, 1.2), (4.0, 2.0, 1.0), (2.0, 4.0, 1.0), (1.2, 1.2, 1.0)]
+HORIZONTAL = [(4.0, 4.0, 1.2), (4.0, 2.0, 1.0), (5.0, 1.0, 0.8), (2.0, 4.0, 1.0), (1.2, 1.2, 1.0)]
+VERTICAL   = [(4.0, 4.0, 1.2), (2.0, 4.0, 1.0), (1.0, 5.0, 0.8), (4.0, 2.0, 1.0), (1.2, 1.2, 1.0)]
+TOP        = [(5.0, 5.0, 5.0)]
 METAL_FILL = [
-    # layer        size  pitch  small  pitch  space
-    ("Metal1",     4.0,  5.2,   1.2,   2.2,   0.8),
-    ("Metal2",     4.0,  5.2,   1.2,   2.2,   0.8),
-    ("Metal3",     4.0,  5.2,   1.2,   2.2,   0.8),
-    ("Metal4",     4.0,  5.2,   1.2,   2.2,   0.8),
-    ("Metal5",     4.0,  5.2,   1.2,   2.2,   0.8),
-    ("TopMetal1",  5.0,  10.0,  None,  None,  3.05),
-    ("TopMetal2",  5.0,  10.0,  None,  None,  3.05),
+    # layer       space  passes
+    ("Metal1",    0.5,   ROWS),
+    ("Metal2",    0.5,   VERTICAL),
+    ("Metal3",    0.5,   HORIZONTAL),
+    ("Metal4",    0.5,   VERTICAL),
+    ("Metal5",    0.5,   HORIZONTAL),
+    ("TopMetal1", 3.05,  TOP),
+    ("TopMetal2", 3.05,  TOP),
 ]
-METAL_SEAL_SPACE = 5.0
 
 # ==========================================================================
 # Stream the DEF
 # ==========================================================================
 
-# The LEF and map paths are given whole, so nothing is looked up beside the
-# DEF: a LEF that is not found there drops its vias with a warning only.
+# The LEF and map files are given by their whole paths. Relative ones are
+# looked up beside the DEF, and a LEF that is not found there drops its
+# vias with a warning only.
 technology = pya.Technology()
 technology.load(lyt_file)
 def_options = technology.load_layout_options
 lefdef = def_options.lefdef_config
+# The platform's map puts pins on the drawing layers as well as on the pin
+# layers, so the decks see them as metal without a copy.
 lefdef.map_file = map_file
 lefdef.lef_files = lef_files
 lefdef.read_lef_with_def = False
@@ -90,13 +98,25 @@ lefdef.macro_resolution_mode = 2
 merged = pya.Layout()
 merged.read(def_file, def_options)
 dbu = merged.dbu
-top_name = re.search(r"^DESIGN\s+(\S+)\s*;", open(def_file).read(), re.M)[1]
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def_text = open(def_file).read()
+top_name = re.search(r"^DESIGN\s+(\S+)\s*;", def_text, re.M)[1]
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)[1])
+corners = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", def_text).groups()]
+die = pya.Box(*[um(value / units) for value in corners])
+die_width, die_height = die.width() * dbu, die.height() * dbu
+
 design = merged.cell(top_name)
 masters = {merged.cell(instance.cell_index).name for instance in design.each_inst()}
-log(f"read {def_file}: {design.child_instances()} instances of {len(masters)} cells")
+log(f"read {def_file}: {len(masters)} cells")
 
 # ==========================================================================
-# Merge the cells' layouts
+# Cell layouts
 # ==========================================================================
 
 # Libraries share some cells (the SRAMs' bit cells). Each such cell must be
@@ -108,7 +128,7 @@ for path in cell_files:
     for cell in library.each_cell():
         box = cell.bbox().to_s()
         if seen.setdefault(cell.name, (path, box))[1] != box:
-            sys.exit(f"cell {cell.name} differs between {seen[cell.name][0]} and {path}")
+            fail(f"cell {cell.name} differs between {seen[cell.name][0]} and {path}")
 
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
@@ -117,8 +137,9 @@ for path in cell_files:
 
 missing = sorted(name for name in masters if merged.cell(name).is_ghost_cell() or merged.cell(name).is_empty())
 if missing:
-    sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
+    fail(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
 
+# The top cell alone, without the libraries' other cells
 layout = pya.Layout()
 layout.dbu = dbu
 top = layout.create_cell(top_name)
@@ -136,22 +157,21 @@ def flat(number, datatype, skip=()):
     shapes = top.begin_shapes_rec(layer(number, datatype))
     if skip:
         shapes.unselect_cells(list(skip))
-    return pya.Region(shapes)
+    region = pya.Region()
+    region.insert(shapes)
+    return region
 
-
-die = top.bbox()
-die_width, die_height = die.width() * dbu, die.height() * dbu
 
 # ==========================================================================
 # Seal ring
 # ==========================================================================
 
-# The kit's sealring.py swaps the two sides on a die that is not square:
-# its width goes to the PCell's w, which is the Y side. The PCell is placed
-# here with l along X and w along Y.
+# The kit's sealring.py swaps the sides of a die that is not square: it
+# gives the width to the PCell's w, which is the Y side. The PCell is
+# placed here with l along X and w along Y.
 library = pya.Library.library_by_name("SG13_dev")
 if library is None:
-    sys.exit("the PCell library SG13_dev is missing: run klayout -n sg13g2 with KLAYOUT_PATH set")
+    fail("the PCell library SG13_dev is missing: run klayout -n sg13g2 with KLAYOUT_PATH set")
 declaration = library.layout().pcell_declaration("sealring")
 defaults = declaration.params_as_hash(declaration.get_parameters())
 edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
@@ -161,23 +181,36 @@ seal_cell = layout.add_pcell_variant(library, declaration.id(), {
 })
 top.insert(pya.CellInstArray(seal_cell, pya.Trans(die.left, die.bottom))).flatten()
 layout.delete_cell(seal_cell)
-seal_box = top.bbox_per_layer(layer(EDGESEAL, 4))
+seal_box = pya.Region(top.shapes(layer(EDGESEAL, BOUNDARY))).bbox()
 if seal_box != die:
-    sys.exit(f"the seal ring's boundary {seal_box} is not the die {die}")
-log(f"seal ring {die_width:.1f} x {die_height:.1f} um")
-
-# Inside of the seal ring
-seal = pya.Region(top.shapes(layer(EDGESEAL, DRAWING)))
-inside = seal.holes()
+    fail(f"the seal ring's boundary {seal_box} is not the die {die}")
+inside = pya.Region(top.shapes(layer(EDGESEAL, DRAWING))).holes()
 if inside.is_empty():
-    sys.exit("the seal ring has no inside")
+    fail("the seal ring has no inside")
+log(f"seal ring {die_width:.1f} x {die_height:.1f} um")
 
 # ==========================================================================
 # Outlines
 # ==========================================================================
 
-# Every cell of the design, with the rows that filler cells take up after
-# routing, is kept free of front-end fill.
+# Standard cells are one row high. Every other cell (macros, pads, corners,
+# pad fillers and bond pads) is a block, whose inside is not known shape by
+# shape.
+sites = {}
+for path in lef_files:
+    for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.M | re.S):
+        size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
+        if size:
+            sites[name] = (float(size[1]), float(size[2]))
+rows = pya.Region()
+row_height = 0
+for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", def_text, re.M):
+    x, y, length = um(int(x) / units), um(int(y) / units), um(int(count) * int(step) / units)
+    row_height = um(sites[site][1])
+    rows.insert(pya.Box(x, y, x + length, y + row_height))
+
+# Every cell, and every row, which filler cells fill after routing, is kept
+# free of front-end fill.
 outlines = pya.Region()
 blocks = set()
 for instance in top.each_inst():
@@ -185,116 +218,115 @@ for instance in top.each_inst():
     if cell.name.startswith("VIA_"):
         continue
     outlines.insert(instance.bbox())
-    if not (cell.name.startswith("sg13g2_") and layout.cell(instance.cell_index).bbox().height() < um(10)):
+    if cell.bbox().height() > 2 * row_height:
         blocks.add(instance.cell_index)
-
-def_text = open(def_file).read()
-sites = {}
-for path in lef_files:
-    for name, body in re.findall(r"^SITE\s+(\S+)(.*?)^END\s+\1", open(path).read(), re.M | re.S):
-        size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body)
-        if size:
-            sites[name] = (float(size[1]), float(size[2]))
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text)[1])
-rows = pya.Region()
-for site, x, y, count, step in re.findall(r"^ROW \S+ (\S+) (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", def_text, re.M):
-    x, y = int(x) * 1000 // units, int(y) * 1000 // units
-    rows.insert(pya.Box(x, y, x + int(count) * int(step) * 1000 // units, y + um(sites[site][1])))
 outlines = (outlines + rows).merged()
-log(f"{len(blocks)} macro and pad cells, rows {rows.area() * dbu * dbu / 1e6:.2f} mm2")
+log(f"{len(blocks)} block cells, rows {rows.area() * dbu * dbu / 1e6:.2f} mm2")
 
 # ==========================================================================
 # Fill
 # ==========================================================================
 
-# A fill pattern is one cell, stepped over the free area in tiles. The
-# large squares share one grid whose lines hold the tiles' edges, so no
-# square is lost at a tile edge. The small squares go into what the large
-# ones leave, on a grid of each piece's own. Their cell's box reaches half
-# their space beyond the square, so squares of two pieces keep that space.
-# The patterns are flattened into the top cell at the end.
+# A pass steps one pattern cell over the free area. The first pass runs in
+# tiles on one grid whose lines hold the tiles' edges, so nothing is lost
+# at them, and later passes fill what is left on a grid of each piece's
+# own. Each shape is then checked against the others and the drawn layers
+# once more, since two pieces that touch at a corner can bring two shapes
+# too close. The shapes go into the top cell itself.
 scratch = layout.create_cell("fill_scratch")
 
 
-def pattern(name, shapes, size):
+def pattern(name, shapes):
     cell = layout.create_cell(name)
-    for number, datatype, inset in shapes:
-        cell.shapes(layer(number, datatype)).insert(pya.Box(um(inset), um(inset), um(size - inset), um(size - inset)))
+    for number, box in shapes:
+        cell.shapes(layer(number, FILLER)).insert(box)
     return cell
 
 
-def fill(free, cell, size, pitch, margin=0.0, local=False):
-    """Steps cell over free; returns free less the placed squares grown by margin."""
-    step = um(pitch)
-    halo = um((pitch - size) / 2) if local else 0
-    box = pya.Box(-halo, -halo, um(size) + halo, um(size) + halo)
-    origin = None if local else pya.Point(die.left, die.bottom)
-    tile = step * max(1, int(tile_size / pitch))
-    left = pya.Region()
-    for x in range(die.left, die.right, tile):
-        for y in range(die.bottom, die.top, tile):
-            part = free & pya.Region(pya.Box(x, y, x + tile, y + tile))
-            if part.is_empty():
-                continue
-            remaining = pya.Region()
-            scratch.fill_region(part, cell.cell_index(), box, pya.Vector(step, 0), pya.Vector(0, step),
-                                origin, remaining, pya.Vector(um(margin), um(margin)), None)
-            left += remaining
-    return left
+def fill(free, cell, width, height, gap, first):
+    step_x, step_y = um(width + gap), um(height + gap)
+    box = pya.Box(0, 0, um(width), um(height))
+    if not first:
+        scratch.fill_region(free, cell.cell_index(), box, pya.Vector(step_x, 0), pya.Vector(0, step_y),
+                            None, None, pya.Vector(0, 0), None)
+        return
+    origin = pya.Point(die.left, die.bottom)
+    tile_x = step_x * max(1, int(tile_size / (width + gap)))
+    tile_y = step_y * max(1, int(tile_size / (height + gap)))
+    for x in range(die.left, die.right, tile_x):
+        for y in range(die.bottom, die.top, tile_y):
+            part = free & pya.Region(pya.Box(x, y, x + tile_x, y + tile_y))
+            if not part.is_empty():
+                scratch.fill_region(part, cell.cell_index(), box, pya.Vector(step_x, 0), pya.Vector(0, step_y),
+                                    origin, None, pya.Vector(0, 0), None)
 
 
-def squares(cell):
-    return sum(instance.size() for instance in scratch.each_inst() if instance.cell_index == cell.cell_index())
+def placed(number):
+    shapes = pya.Region()
+    shapes.insert(scratch.begin_shapes_rec(layer(number, FILLER)))
+    shapes.merged_semantics = False
+    return shapes
 
 
-def mm2(count, size):
-    return count * size * size / 1e6
+def place(number, gap, keepout, space):
+    """Moves the layer's fill into the top cell, less shapes too close to others."""
+    shapes = placed(number)
+    faults = shapes.space_check(um(gap) - 1).polygons(1) + shapes.separation_check(keepout, um(space) - 1).polygons(1)
+    dropped = shapes.interacting(faults)
+    if not dropped.is_empty():
+        shapes = shapes - dropped
+        shapes.merged_semantics = False
+    top.shapes(layer(number, FILLER)).insert(shapes)
+    return shapes.area() * dbu * dbu / 1e6, dropped.count()
 
 
 # Front end: free of cells, rows and drawn front-end layers
-front_keepout = outlines.sized(um(FRONT_CELL_SPACE))
+front_keepout = outlines.dup()
 for number in (ACTIV, GATPOLY, CONT, NSD, PSD, NWELL, NBULAY):
-    front_keepout += pya.Region(top.shapes(layer(number, DRAWING))).sized(um(FRONT_CELL_SPACE))
-front_keepout += flat(ACTIV, NOFILL) + flat(GATPOLY, NOFILL) + flat(NOFILL_ALL, DRAWING)
-front_free = inside.sized(-um(FRONT_SEAL_SPACE)) - front_keepout
-inset = (FRONT_POLY - FRONT_ACTIV) / 2
-front_cell = pattern("fill_front", [(GATPOLY, FILLER, 0.0), (ACTIV, FILLER, inset)], FRONT_POLY)
-fill(front_free, front_cell, FRONT_POLY, FRONT_PITCH)
-count = squares(front_cell)
-log(f"front-end fill: {count} squares, GatPoly {mm2(count, FRONT_POLY):.2f} mm2, "
-    f"Activ {mm2(count, FRONT_ACTIV):.2f} mm2")
+    front_keepout += pya.Region(top.shapes(layer(number, DRAWING)))
+front_free = inside.sized(-um(SEAL_SPACE)) - front_keepout.sized(um(FRONT_CELL_SPACE))
+front_free -= flat(ACTIV, NOFILL) + flat(GATPOLY, NOFILL) + flat(NO_FILL, DRAWING)
+inset = um((FRONT_POLY - FRONT_ACTIV) / 2)
+front_cell = pattern("fill_front", [
+    (GATPOLY, pya.Box(0, 0, um(FRONT_POLY), um(FRONT_POLY))),
+    (ACTIV, pya.Box(inset, inset, um(FRONT_POLY) - inset, um(FRONT_POLY) - inset)),
+])
+fill(front_free, front_cell, FRONT_POLY, FRONT_POLY, FRONT_GAP, True)
+for number, name in ((GATPOLY, "GatPoly"), (ACTIV, "Activ")):
+    area, dropped = place(number, FRONT_GAP, front_keepout, FRONT_CELL_SPACE)
+    log(f"{name} fill: {area:.2f} mm2, {dropped} shapes dropped")
+scratch.clear()
 
-# Metals: free of drawn metal, and of every macro and pad that has the
-# layer, whose inside is not known shape by shape
-for name, size, pitch, small, small_pitch, space in METAL_FILL:
+# Metals: free of drawn metal, and of every block that has the layer
+for name, space, passes in METAL_FILL:
     number = METALS[name]
     blocked = pya.Region()
     for instance in top.each_inst():
         if instance.cell_index in blocks and not layout.cell(instance.cell_index).bbox_per_layer(layer(number, DRAWING)).empty():
             blocked.insert(instance.bbox())
-    drawn = flat(number, DRAWING, blocks) + flat(number, PIN, blocks) + blocked
-    keepout = drawn.sized(um(space)) + flat(number, NOFILL) + flat(number, SLIT) + flat(NOFILL_ALL, DRAWING)
-    free = inside.sized(-um(METAL_SEAL_SPACE)) - keepout
-    large = pattern(f"fill_{name}", [(number, FILLER, 0.0)], size)
-    left = fill(free, large, size, pitch, margin=pitch - size)
-    area = mm2(squares(large), size)
-    if small:
-        tiny = pattern(f"fill_{name}_small", [(number, FILLER, 0.0)], small)
-        fill(left, tiny, small, small_pitch, local=True)
-        area += mm2(squares(tiny), small)
-    log(f"{name} fill: {area:.2f} mm2")
+    keepout = flat(number, DRAWING, blocks) + flat(number, PIN, blocks) + blocked
+    free = inside.sized(-um(SEAL_SPACE)) - keepout.sized(um(space))
+    free -= flat(number, NOFILL) + flat(number, SLIT) + flat(NO_FILL, DRAWING)
+    for index, (width, height, gap) in enumerate(passes):
+        cell = pattern(f"fill_{name}_{index}", [(number, pya.Box(0, 0, um(width), um(height)))])
+        fill(free, cell, width, height, gap, index == 0)
+        free -= placed(number).sized(um(gap))
+    area, dropped = place(number, min(gap for _, _, gap in passes), keepout, space)
+    scratch.clear()
+    log(f"{name} fill: {area:.2f} mm2, {dropped} shapes dropped")
 
-# Flatten the fill into the top cell
-top.insert(pya.CellInstArray(scratch.cell_index(), pya.Trans())).flatten()
 for cell in [cell for cell in layout.each_cell() if cell.name.startswith("fill_")]:
     layout.delete_cell(cell.cell_index())
 layout.cleanup()
-if [cell.name for cell in layout.top_cells()] != [top_name]:
-    sys.exit(f"the GDS has the top cells {' '.join(cell.name for cell in layout.top_cells())}")
 
 # ==========================================================================
 # Write
 # ==========================================================================
+
+if [cell.name for cell in layout.top_cells()] != [top_name]:
+    fail(f"the GDS has the top cells {' '.join(cell.name for cell in layout.top_cells())}")
+if not top.bbox().inside(die):
+    fail(f"shapes reach {top.bbox()}, outside the die {die}")
 
 options = pya.SaveLayoutOptions()
 options.format = "GDS2"

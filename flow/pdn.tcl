@@ -175,7 +175,22 @@ foreach inst [$block getInsts] {
         set half   [expr {$wire_width / 2}]
         odb::dbSBox_create $swire [$tech findLayer TopMetal1] [expr {$center - $half}] [$ring yMin] \
             [expr {$center + $half}] $y_high STRIPE
-        odb::dbSBox_create $swire $pad_via $center [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+
+        # Where the wire covers a strap of its own net, the strap's vias
+        # already join the ring, and a second cut array on another grid
+        # would break the cut spacing.
+        set on_strap 0
+        foreach wire [$net getSWires] {
+            if {$wire eq $swire} { continue }
+            foreach box [$wire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} { continue }
+                if {[$box getWireShapeType] ne "STRIPE" || [$box yMin] > [$ring yMin] || [$box yMax] < [$ring yMax]} { continue }
+                if {[$box xMax] > $center - $half && [$box xMin] < $center + $half} { set on_strap 1 }
+            }
+        }
+        if {!$on_strap} {
+            odb::dbSBox_create $swire $pad_via $center [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        }
     }
     puts "[$inst getName] joined to the $supply ring"
 }

@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl  Picture of the placed layout, for doc/layout.png
+# picture.tcl  Picture of the routed layout, for doc/layout.png
 # ==========================================================================
 
 set flow_dir [file dirname [info script]]
@@ -7,7 +7,7 @@ source $flow_dir/settings.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-read_def $layout_dir/6_detail_place.def
+read_def $layout_dir/final.def
 
 # Pads, macros and cells, without the grid over them
 save_image -width 900 \

@@ -216,9 +216,21 @@ proc chain_order {group} {
     if {[info exists stretch(0,$::primary)]} { lappend stretches 0,$::primary }
     lappend stretches {*}$rising
 
+    # A stretch that a lockup latch follows ends on no synchronizer's first
+    # stage either, since the latch would be a second load of that stage.
     set order {}
     foreach key $stretches {
-        lappend order {*}[serpentine $stretch($key)]
+        set part [serpentine $stretch($key)]
+        if {$::sync([lindex $part end])} {
+            for {set i [expr {[llength $part] - 2}]} {$i >= 0} {incr i -1} {
+                set name [lindex $part $i]
+                if {!$::sync($name)} {
+                    set part [linsert [lreplace $part $i $i] end $name]
+                    break
+                }
+            }
+        }
+        lappend order {*}$part
     }
 
     # A chain ends on no synchronizer's first stage.
@@ -263,12 +275,12 @@ foreach chain {0 1 2 3} group $groups {
             incr lockups
             set latch [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$lockups]
             set tie   [odb::dbInst_create $block $tie_master scan_lockup_tie_${chain}_$lockups]
-            set tie_net [odb::dbNet_create $block scan_lockup_tie_${chain}_$lockups]
+            set tie_net [odb::dbNet_create $block scan_lockup_high_${chain}_$lockups]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect $gate_net($previous)
-            set latch_net [odb::dbNet_create $block scan_lockup_${chain}_$lockups]
+            set latch_net [odb::dbNet_create $block scan_lockup_out_${chain}_$lockups]
             [$latch findITerm Q] connect $latch_net
             lassign $position($previous) ax ay
             lassign $position($name) bx by

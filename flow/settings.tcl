@@ -195,11 +195,14 @@ set cts_cluster_diameter 60.0
 
 # SRAM clock pins lead the registers that drive and capture them by this
 # much at the slow corner, in ns. Each macro's clock gate takes its clock
-# from the tree net nearest that target, through a buffer of its own.
+# from an earlier tree net, through a branch of its own.
 set sram_clock_advance  0.70
 set sram_advance_window 0.08
-set sram_clock_buffer   sg13g2_buf_4
-set sram_tap_radius     800.0
+set sram_clock_buffer   sg13g2_buf_16
+set sram_repeater_distance 600.0
+set sram_tap_trials     12
+set sram_trim_buffer    sg13g2_buf_1
+set sram_trim_buffers   4
 
 # Repair margins, in ns. The hold margin covers the SRAMs' input hold.
 set setup_margin        0.05
@@ -213,4 +216,8 @@ set hold_margin         0.10
 set layer_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 
 set antenna_diode       sg13g2_antennanp
+
+# Options of the extraction for timing beyond OpenROAD's, set by the tool's
+# hooks
+set extract_options     {}
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
