@@ -156,7 +156,7 @@ proc insert_cell {name master pin} {
 
 # Branch from the tap to the gate, in place of the one before
 proc build_branch {name tap place gate} {
-    set old [get_cells -quiet ${name}*]
+    set old [get_cells -quiet [list $name ${name}_*]]
     if {[llength $old]} { remove_buffers $old }
     lassign [pin_xy $gate] gate_x gate_y
     lassign $place tap_x tap_y
@@ -291,6 +291,7 @@ foreach macro $macros {
         [get_full_name $macro] $lead [get_full_name [lindex $best 0]] $length [llength $tried] $trims]
 }
 
+# Leads once every branch stands, since branches may share a tap
 foreach macro $macros {
     puts [format "%-48s lead %6.3f ns" [get_full_name $macro] [sram_lead $macro]]
 }

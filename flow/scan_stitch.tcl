@@ -216,21 +216,9 @@ proc chain_order {group} {
     if {[info exists stretch(0,$::primary)]} { lappend stretches 0,$::primary }
     lappend stretches {*}$rising
 
-    # A stretch that a lockup latch follows ends on no synchronizer's first
-    # stage either, since the latch would be a second load of that stage.
     set order {}
     foreach key $stretches {
-        set part [serpentine $stretch($key)]
-        if {$::sync([lindex $part end])} {
-            for {set i [expr {[llength $part] - 2}]} {$i >= 0} {incr i -1} {
-                set name [lindex $part $i]
-                if {!$::sync($name)} {
-                    set part [linsert [lreplace $part $i $i] end $name]
-                    break
-                }
-            }
-        }
-        lappend order {*}$part
+        lappend order {*}[serpentine $stretch($key)]
     }
 
     # A chain ends on no synchronizer's first stage.

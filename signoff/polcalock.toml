@@ -251,3 +251,9 @@ scheme = "other"
 from   = ["rst_n"]
 modes  = ["shift", "capture"]
 reason = "in test mode the synchronizers are bypassed, so the tester drives every domain's reset from the pin"
+
+# Lockup latches of the scan chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches stand where a scan chain passes between clock trees, holding the launched bit for half a period"
