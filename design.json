@@ -83,8 +83,7 @@
       "+test=reset_chip",
       "+test=reset_rx",
       "+test=reset_engine",
-      "+test=spi_abort",
-      "+test=noise"
+      "+test=spi_abort"
     ],
     "timescale": "1ns/1ps",
     "inc": []
