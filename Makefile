@@ -152,7 +152,7 @@ FORCE:
 # project's own checks of the placed design. Each check fails on its own
 # planted fault too.
 SIGNOFF      ?= signoff
-SIGNOFF_CI   := lock,design,bench,mutants
+SIGNOFF_CI   := lock,design,bench,coverage,mutants
 PLACED       := $(LAYOUT_DIR)/6_detail_place
 
 .PHONY: ci model-test signoff-ci check-placed check-placed-fault early eqcheck-placed
@@ -250,6 +250,19 @@ drc: $(GDS_FILE)
 		$(DRC_OPTIONS) --run_dir=$(abspath $(DRC_DIR)) > $(LOG_DIR)/drc.log 2>&1; \
 	echo "runtime $$(( $$(date +%s) - start )) s" | tee -a $(LOG_DIR)/drc.log
 	$(PYTHON) scripts/drc_summary.py $(DRC_DIR)
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# Every level rebuilt to GDS, the project's own checks of the layout (scan
+# shift, four-state reset, chain balance, utilization, skew and insertion)
+# and the whole sign-off run.
+SIGNOFF_OUT ?= $(BUILD)/signoff/polcalock
+
+.PHONY: signoff
+signoff: gds check-floorplan clock-report scan-sim xprop-sim
+	$(SIGNOFF) run signoff/polcalock.toml -j 8 --out $(SIGNOFF_OUT)
 
 # ==========================================================================
 # Hand-off views

@@ -82,19 +82,26 @@ proc sram_lead {macro} {
     return [expr {$::register_mean($macro) - [clock_arrival [get_pins [get_full_name $macro]/A_CLK]]}]
 }
 
-# Buffers of the core_clk tree with room for one load more: output pin,
-# arrival and the places of the loads
+# Taps of the core_clk tree: the pad and every buffer or inverter with room
+# for one load more, each with its output pin, arrival and the places of
+# its loads
 proc tree_taps {} {
     set taps {}
     foreach inst [get_fanout -from [get_ports core_clk] -only_cells -flat] {
-        if {![string match sg13g2_buf_* [get_property $inst ref_name]]} { continue }
+        set master [get_property $inst ref_name]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
+            [get_full_name $inst] ne "u_pad_core_clk"} { continue }
         if {[string match sram_clock_* [get_full_name $inst]]} { continue }
-        set output [get_pins [get_full_name $inst]/X]
+        set output [get_pins -of_objects $inst -filter "direction == output"]
         set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
         if {[llength $loads] >= $::cts_cluster_size} { continue }
         set places {}
         foreach load $loads { lappend places [pin_xy $load] }
-        lappend taps [list $output [clock_arrival $output] $places]
+
+        # Only an upright output is a tap. A buffer that core_clk reaches
+        # only through a test mux has no functional arrival either.
+        if {[catch {clock_arrival $output} arrival]} { continue }
+        lappend taps [list $output $arrival $places]
     }
     return $taps
 }

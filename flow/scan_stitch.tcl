@@ -216,24 +216,16 @@ proc chain_order {group} {
     if {[info exists stretch(0,$::primary)]} { lappend stretches 0,$::primary }
     lappend stretches {*}$rising
 
+    # No stretch ends on a synchronizer's first stage. Its output would
+    # otherwise feed a lockup latch or the scan-out gate, a second load
+    # beside the second stage.
     set order {}
     foreach key $stretches {
-        lappend order {*}[serpentine $stretch($key)]
-    }
-
-    # A chain ends on no synchronizer's first stage.
-    set last [expr {[llength $order] - 1}]
-    if {$::sync([lindex $order end])} {
-        set tail_domain $::domain([lindex $order end])
-        for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-            set name [lindex $order $i]
-            if {$::domain($name) ne $tail_domain} { break }
-            if {!$::sync($name)} {
-                set order [linsert [lreplace $order $i $i] end $name]
-                break
-            }
-        }
-        if {$::sync([lindex $order end])} { error "a chain ends on a first stage" }
+        set part [serpentine $stretch($key)]
+        for {set i [expr {[llength $part] - 1}]} {$i >= 0 && $::sync([lindex $part $i])} {incr i -1} {}
+        if {$i < 0} { error "stretch $key holds only first stages" }
+        set part [linsert [lreplace $part $i $i] end [lindex $part $i]]
+        lappend order {*}$part
     }
     return $order
 }
