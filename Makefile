@@ -261,7 +261,8 @@ drc: $(GDS_FILE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/polcalock
 
 .PHONY: signoff
-signoff: gds check-floorplan clock-report scan-sim xprop-sim
+signoff: gds check-floorplan clock-report
+	$(MAKE) scan-sim xprop-sim SIM_NETLIST=$(FINAL).v
 	$(SIGNOFF) run signoff/polcalock.toml -j 8 --out $(SIGNOFF_OUT)
 
 # ==========================================================================
