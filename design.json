@@ -83,7 +83,8 @@
       "+test=reset_chip",
       "+test=reset_rx",
       "+test=reset_engine",
-      "+test=spi_abort"
+      "+test=spi_abort",
+      "+test=noise"
     ],
     "timescale": "1ns/1ps",
     "inc": []

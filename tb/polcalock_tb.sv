@@ -82,6 +82,13 @@ module polcalock_tb;
   // without zero delays. The core clock alternates 4.347 and 4.348 ns.
   localparam real CORE_PERIOD = 8.695;
 
+  // core_clk rises at 5.647 ns + k * 8.695 ns
+  localparam real CORE_FIRST_RISE = 5.647;
+
+  function automatic realtime core_rise_after(input realtime now);
+    return CORE_FIRST_RISE + $ceil((now - CORE_FIRST_RISE) / CORE_PERIOD) * CORE_PERIOD;
+  endfunction
+
   initial begin
     #(1.3);
     forever begin
@@ -103,6 +110,9 @@ module polcalock_tb;
   int     seed = 1;
   int     lanes = 0;
   bit     reset_done = 1'b0;
+
+  // KALMAN as last written, for the bench's own filter arithmetic
+  logic [31:0] kalman_setting = KALMAN_RESET;
 
   // Expected results of the case, with one spare bit that flags a missing line
   logic [32:0] expected_capture [CAPTURE_SAMPLES];
@@ -369,8 +379,8 @@ module polcalock_tb;
     if ($value$plusargs("period_ns=%f", period))
       check(period > 0.99 * CORE_PERIOD && period < 1.01 * CORE_PERIOD,
             $sformatf("+period_ns=%0.3f, but the bench runs core_clk at %0.3f ns", period, CORE_PERIOD));
-    if (test_name == "boundary")
-      case_name = "boundary";
+    if (test_name inside {"boundary", "noise"})
+      case_name = test_name;
     $display("test %s, case %s, seed %0d", test_name, case_name, seed);
     load_case();
 
@@ -387,6 +397,7 @@ module polcalock_tb;
       "boundary":       limit = 18;
       "reset_rx":       limit = 18;
       "reset_engine":   limit = 22;
+      "noise":          limit = 21;
       default:          limit = 2;
     endcase
     repeat (limit)
@@ -405,6 +416,7 @@ module polcalock_tb;
       "reset_rx":       test_reset_rx();
       "reset_engine":   test_reset_engine();
       "spi_abort":      test_spi_abort();
+      "noise":          test_noise();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -542,13 +554,19 @@ module polcalock_tb;
     check(data[15:0] > 16'd1800, $sformatf("SAMPLE_DROPS %0d after a 66 us receive-path reset", data[15:0]));
     check(irq === 1'b1, "irq low with SAMPLE_DROP enabled and set");
 
-    // rst_n in the middle of a write, then a transfer while it is low
+    // rst_n in the middle of a write, then a transfer while it is low. The
+    // core reset asserts asynchronously, so irq falls before the next
+    // core_clk edge.
     fork
       u_spi.write(REG_THRESHOLD, 32'h4321);
       begin
         #(3000.0);
+        #(core_rise_after($realtime) + 1.0 - $realtime);
+        check(irq === 1'b1, "irq low before rst_n fell");
         rst_n = 1'b0;
         u_rx.relearn();
+        #(2.0);
+        check(irq === 1'b0, "irq still high 2 ns after rst_n fell, before any core_clk edge");
       end
     join
     u_spi.transfer({COMMAND_READ, REG_ID, 48'h0}, 72, received);
@@ -649,6 +667,40 @@ module polcalock_tb;
     write_register(STATE_WINDOW + 16'd39, 32'hCCCC_CCCC);
     expect_row(19, 64'hCCCC_CCCC_AAAA_AAAA, '1, "row after the high half completes the held low half");
     expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after writes to live blocks");
+
+    // Every RW register with a pattern of its own, then back to reset values
+    check_read_back('{32'h0, 32'h1234, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET, 32'h0, 32'h0},
+                    '{32'hFFFF_FFDC, 32'h5A5A_C3A5, 32'hC3C3_2A5A, 32'hF0F0_D234, 32'hF3F5_EAF1,
+                      32'hFFFF_FFFF, 32'hFFFF_F9A7, 32'hFFFF_FFAA, 32'hFFFF_FF9D},
+                    '{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'h2A, 32'h95},
+                    "pattern");
+    check_read_back('{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'h2A, 32'h95},
+                    '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
+                      32'h0, 32'h0},
+                    '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
+                      32'h0, 32'h0},
+                    "reset value");
+    expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after the read-back");
+  endtask
+
+  // Each register is written alone and then all nine are read, so that a
+  // write or a read that reaches a second register shows at once. AGC_GAIN
+  // keeps its gain, since no mark arrives to load a written one.
+  task automatic check_read_back(input logic [31:0] current [9], input logic [31:0] written [9],
+                                 input logic [31:0] read_back [9], input string what);
+    logic [15:0] addresses [9] = '{REG_CTRL, REG_THRESHOLD, REG_DAC_MANUAL, REG_TARGET_OFFSET, REG_KALMAN,
+                                   REG_AGC_CTRL, REG_AGC_GAIN, REG_IRQ_ENABLE, REG_BIST_CTRL};
+    logic [31:0] expected [9];
+    expected = current;
+    u_spi.back_to_back = 1'b1;
+    foreach (addresses[n]) begin
+      write_register(addresses[n], written[n]);
+      expected[n] = read_back[n];
+      foreach (addresses[m])
+        expect_register(addresses[m], expected[m], '1,
+                        $sformatf("%s 0x%08h written to 0x%04h", what, written[n], addresses[n]));
+    end
+    u_spi.back_to_back = 1'b0;
   endtask
 
   // ------------------------------------------------------------------------
@@ -691,6 +743,90 @@ module polcalock_tb;
   task automatic compare_kalman(input int record, input string what);
     expect_register(REG_PHASE, expected_kalman[2 * record][31:0], '1, {what, ": PHASE"});
     expect_register(REG_FREQUENCY, expected_kalman[2 * record + 1][31:0], '1, {what, ": FREQUENCY"});
+  endtask
+
+  // Rows 16 and 17 hold phi and omega, sign-extended
+  task automatic expect_filter_rows(input longint phase, input longint frequency, input string what);
+    expect_row(FILTER_ROW, 64'(phase), '1, {what, ": phi"});
+    expect_row(FILTER_ROW + 1, 64'(frequency), '1, {what, ": omega"});
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Host traffic while a schedule uses the cell state
+  // ------------------------------------------------------------------------
+  // A row half read in the traffic may show any state that the schedule
+  // passes through. Fixed arrays hold the states, because Verilator loses
+  // entries pushed into an array of queues.
+  logic [63:0] row_state [STATE_ROWS][4];
+  logic [63:0] row_state_mask [STATE_ROWS][4];
+  int          row_states [STATE_ROWS];
+
+  function automatic void clear_row_states();
+    foreach (row_states[row])
+      row_states[row] = 0;
+  endfunction
+
+  function automatic void allow_row(input int row, input logic [63:0] value, input logic [63:0] mask);
+    row_state[row][row_states[row]] = value;
+    row_state_mask[row][row_states[row]] = mask;
+    row_states[row]++;
+  endfunction
+
+  function automatic bit allowed_half(input int row, input int half, input logic [31:0] data);
+    for (int k = 0; k < row_states[row]; k++)
+      if ((data & row_state_mask[row][k][32 * half +: 32]) ==
+          (row_state[row][k][32 * half +: 32] & row_state_mask[row][k][32 * half +: 32]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Window words 2r + h read back to back from a given rise, with both
+  // halves of a free row written after the first and third read. With a
+  // placed rise, the first read holds its last address clock until then.
+  task automatic busy_traffic(input longint start_rise, input int words [$], input int free_row,
+                              input logic [63:0] free_value, input string what, input longint placed_rise = 0);
+    logic [31:0] data;
+    logic [7:0]  status;
+    wait_rise(start_rise);
+    u_spi.back_to_back = 1'b1;
+    foreach (words[n]) begin
+      int row;
+      row = words[n] / 2;
+      if (n == 0 && placed_rise > 0)
+        placed_read(STATE_WINDOW + 16'(words[n]), placed_rise, data, status);
+      else
+        u_spi.read(STATE_WINDOW + 16'(words[n]), data, status);
+      check(status == SPI_OK, $sformatf("%s: read of row %0d half %0d returned status 0x%02h",
+                                        what, row, words[n] % 2, status));
+      check(allowed_half(row, words[n] % 2, data),
+            $sformatf("%s: row %0d half %0d reads 0x%08h, which the schedule never holds",
+                      what, row, words[n] % 2, data));
+      if (n == 0)
+        write_register(STATE_WINDOW + 16'(2 * free_row), free_value[31:0]);
+      if (n == 2)
+        write_register(STATE_WINDOW + 16'(2 * free_row + 1), free_value[63:32]);
+    end
+    u_spi.back_to_back = 1'b0;
+  endtask
+
+  // A read whose address completes at a given rise, which needs 24 clocks
+  // (2.4 us) to prepare
+  localparam longint ADDRESS_RISES = 75;
+
+  task automatic placed_read(input logic [15:0] address, input longint rise, output logic [31:0] data,
+                             output logic [7:0] status);
+    if (u_rx.rise_count > rise - ADDRESS_RISES)
+      fail($sformatf("read of 0x%04h could not be placed at rise %0d", address, rise));
+    u_spi.pause_clock = 24;
+    u_spi.held = 1'b1;
+    fork
+      u_spi.read(address, data, status);
+      begin
+        wait_rise(rise);
+        u_spi.held = 1'b0;
+      end
+    join
+    u_spi.pause_clock = 0;
   endtask
 
   // Cells and candidates of a record, as CELLS reports them
@@ -740,8 +876,11 @@ module polcalock_tb;
     int          cycles;
     bit          words_read [int];
     logic [63:0] previous [8];
+    longint      phase;
     start_tracking(CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
     $display("FIGURE lanes %0d", lanes);
+    kalman_setting = KALMAN_RESET | (32'h1 << 24);
+    write_register(REG_KALMAN, kalman_setting);
 
     wait_rise(mark_rise(1) + 8000);
     expect_register(REG_AGC_GAIN, 32'(expected_gain[0][11:0]), '1, "AGC_GAIN in half-frame 0");
@@ -749,6 +888,22 @@ module polcalock_tb;
     write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM);
     expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM, 32'h3F,
                     "CAPTURE_ARM reads 1 while armed");
+
+    // Host traffic in the tracking passes and the capture of half-frame 0
+    phase = longint'($signed(expected_kalman[0][31:0]));
+    clear_row_states();
+    for (int row = 0; row < 3; row++) begin
+      allow_row(row, host_row_of(row), '1);
+      allow_row(row, cell_row(0, row), cell_row_mask(0, row));
+    end
+    allow_row(3, 64'h0, '1);
+    allow_row(FILTER_ROW, 64'h0, '1);
+    allow_row(FILTER_ROW, 64'(phase), '1);
+    allow_row(FILTER_ROW, 64'(phase - 256 * timer_step(phase)), '1);
+    allow_row(FILTER_ROW + 1, 64'h0, '1);
+    allow_row(FILTER_ROW + 1, 64'($signed(expected_kalman[1][31:0])), '1);
+    busy_traffic(mark_rise(2) + SCHEDULE_RISES - 80, '{0, 1, 2, 3, 4, 5, 32, 33, 34, 35, 6},
+                 20, 64'h2468_ACE0_1357_9BDF, "host traffic in the schedule of half-frame 0");
 
     // Capture of the outputs after mark 2, read while the search runs
     wait_rise(mark_rise(2) + 16 * CAPTURE_SAMPLES + 400);
@@ -773,6 +928,7 @@ module polcalock_tb;
     for (int row = 0; row < 8; row++)
       compare_row(0, row, "rows after the schedule of half-frame 0", previous[row]);
     compare_rows(0, 8, 15, "rows after the schedule of half-frame 0");
+    expect_row(20, 64'h2468_ACE0_1357_9BDF, '1, "free row written in the tracking passes");
 
     // Every 32nd bin, both ends and the bins around each candidate
     for (int bin = 0; bin < 480; bin += 32)
@@ -815,6 +971,7 @@ module polcalock_tb;
     expect_register(REG_DAC_WORD, 32'(word), '1, "DAC_WORD after the closed-loop update");
     check(dac_data == 14'(word) && u_monitor.dac_loads == 1,
           $sformatf("dac_data %0d after %0d loads, expected %0d after one", dac_data, u_monitor.dac_loads, word));
+    expect_filter_rows(phase - 256 * step, frequency, "filter rows after the closed-loop update");
   endtask
 
   // A capture after a mark that a step moved by s samples holds the
@@ -858,6 +1015,30 @@ module polcalock_tb;
     u_monitor.expect_step(step);
     write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE | CTRL_CAPTURE_ARM);
 
+    // Filter update with the corrected phase measurements
+    filter_update(1, step, phase, frequency);
+    next_step = timer_step(phase);
+
+    // Host traffic in the tracking passes, at another phase than in
+    // half-frame 0. Offsets may show the pass's move before the step is
+    // taken off.
+    clear_row_states();
+    for (int row = 0; row < 3; row++) begin
+      allow_row(row, previous[row], '1);
+      expected = cell_row(1, row);
+      allow_row(row, expected, cell_row_mask(1, row));
+      expected[13:0] = 14'(wrap_offset(int'(expected[13:0]) - int'(step)));
+      allow_row(row, expected, cell_row_mask(1, row));
+    end
+    allow_row(FILTER_ROW, 64'(longint'($signed(expected_kalman[0][31:0])) - 256 * step), '1);
+    allow_row(FILTER_ROW, 64'(phase), '1);
+    allow_row(FILTER_ROW, 64'(phase - 256 * next_step), '1);
+    allow_row(FILTER_ROW + 1, 64'($signed(expected_kalman[1][31:0])), '1);
+    allow_row(FILTER_ROW + 1, 64'(frequency), '1);
+    busy_traffic(stepped_mark + SCHEDULE_RISES + 30, '{32, 33, 0, 1, 2, 3, 4, 5, 34, 35},
+                 21, 64'h0F1E_2D3C_4B5A_6978, "host traffic in the schedule of half-frame 1");
+    phase -= 256 * next_step;
+
     // The short or long half-frame is valid and tracked
     wait_rise(stepped_mark + SCHEDULE_RISES + 1500);
     expect_register(REG_HALF_FRAMES, 32'd2, '1, "HALF_FRAMES after the stepped half-frame");
@@ -880,13 +1061,15 @@ module polcalock_tb;
                         previous[row][13:0]));
     end
 
-    // Filter update with the corrected phase measurements
-    stepped_filter(step, phase, frequency, next_step);
+    // DAC word of the update
     word = next_dac_word(word, frequency);
     $display("timer step %0d in half-frame 2", next_step);
     expect_register(REG_PHASE, 32'(phase), '1, "PHASE after the stepped half-frame");
     expect_register(REG_FREQUENCY, 32'(frequency), '1, "FREQUENCY after the stepped half-frame");
     expect_register(REG_DAC_WORD, 32'(word), '1, "DAC_WORD after the stepped half-frame");
+    expect_filter_rows(phase, frequency, "filter rows after the stepped half-frame");
+    expect_row(20, 64'h2468_ACE0_1357_9BDF, '1, "free row after two schedules");
+    expect_row(21, 64'h0F1E_2D3C_4B5A_6978, '1, "free row written in the tracking passes");
     u_monitor.expect_step(next_step);
 
     // Outputs after the stepped mark
@@ -905,11 +1088,14 @@ module polcalock_tb;
                     step, next_step));
   endtask
 
-  // Filter of half-frame 1 after the step of half-frame 0. Record 1 of the
-  // model has the loop open, so it gives the tracking results and the
-  // frequency-error term, and the step enters through phi and every d_i.
-  task automatic stepped_filter(input longint step, output longint phase, output longint frequency,
-                                output longint next_step);
+  // Filter update of schedule k from the model's records k - 1 and k. The
+  // model runs with the loop open and the reset shifts, so its update is
+  // repeated first, which also yields the frequency-error term that the rows
+  // keep only to 1/16. The update is then redone with the shifts of
+  // kalman_setting, and a step s of half-frame k enters through phi and
+  // every d_i. The phase is returned before any step of its own is taken off.
+  task automatic filter_update(input int record, input longint step, output longint phase,
+                               output longint frequency);
     longint phase_open;
     longint frequency_open;
     longint weight;
@@ -919,46 +1105,43 @@ module polcalock_tb;
     longint predicted;
     longint innovation;
     longint cfo_term;
-    int     phase_shift;
-    int     freq_shift;
-    phase_open = longint'($signed(expected_kalman[0][31:0]));
-    frequency_open = longint'($signed(expected_kalman[1][31:0]));
-    phase_shift = int'(KALMAN_RESET[4:0]);
-    freq_shift = int'(KALMAN_RESET[12:8]);
+    phase_open = longint'($signed(expected_kalman[2 * record - 2][31:0]));
+    frequency_open = longint'($signed(expected_kalman[2 * record - 1][31:0]));
+    check(kalman_setting[20:16] == KALMAN_RESET[20:16], "the bench needs KALMAN.CFO_SHIFT at its reset value");
 
     // Quality-weighted phase sums at the offsets of the passes
     weight = 0;
     sum_open = 0;
     sum_stepped = 0;
     for (int row = 0; row < 8; row++)
-      if (cell_row(0, row)[16]) begin
+      if (cell_row(record - 1, row)[16]) begin
         longint quality;
-        check(cell_row(1, row)[16] == 1'b1, $sformatf("record 1 drops the cell of row %0d", row));
-        quality = longint'(cell_row(1, row)[35:20]);
-        measured = wrap_phase((longint'(cell_row(0, row)[13:0]) - longint'(TARGET_RESET)) * 256 +
-                              longint'($signed(cell_row(1, row)[51:36])));
+        check(cell_row(record, row)[16] == 1'b1, $sformatf("record %0d drops the cell of row %0d", record, row));
+        quality = longint'(cell_row(record, row)[35:20]);
+        measured = wrap_phase((longint'(cell_row(record - 1, row)[13:0]) - longint'(TARGET_RESET)) * 256 +
+                              longint'($signed(cell_row(record, row)[51:36])));
         weight += quality;
         sum_open += quality * measured;
         sum_stepped += quality * (measured - 256 * step);
       end
-    check(weight > 0, "record 1 tracks no cell");
+    check(weight > 0, $sformatf("record %0d tracks no cell", record));
     if (weight == 0)
       weight = 1;
 
-    // The open-loop update reproduces record 1 and yields the CFO term
+    // The model's own update
     predicted = saturate24(phase_open + frequency_open);
     innovation = qdiv32(sum_open, weight) - predicted;
-    check(saturate24(predicted + (innovation >>> phase_shift)) == longint'($signed(expected_kalman[2][31:0])),
-          "the bench's filter arithmetic does not reproduce PHASE of record 1");
-    cfo_term = longint'($signed(expected_kalman[3][31:0])) - frequency_open - (innovation >>> freq_shift);
+    check(saturate24(predicted + (innovation >>> KALMAN_RESET[4:0])) ==
+          longint'($signed(expected_kalman[2 * record][31:0])),
+          $sformatf("the bench's filter arithmetic does not reproduce PHASE of record %0d", record));
+    cfo_term = longint'($signed(expected_kalman[2 * record + 1][31:0])) - frequency_open -
+               (innovation >>> KALMAN_RESET[12:8]);
 
-    // Update from the stepped phase
+    // Update from the stepped phase with the shifts in force
     predicted = saturate24(phase_open - 256 * step + frequency_open);
     innovation = qdiv32(sum_stepped, weight) - predicted;
-    phase = saturate24(predicted + (innovation >>> phase_shift));
-    frequency = saturate24(frequency_open + (innovation >>> freq_shift) + cfo_term);
-    next_step = timer_step(phase);
-    phase -= 256 * next_step;
+    phase = saturate24(predicted + (innovation >>> kalman_setting[4:0]));
+    frequency = saturate24(frequency_open + (innovation >>> kalman_setting[12:8]) + cfo_term);
   endtask
 
   task automatic compare_trace(input int word);
@@ -970,22 +1153,295 @@ module polcalock_tb;
   // Boundary: a cell whose late taps read past the half-frame end
   // ------------------------------------------------------------------------
   // The search of half-frame 0 promotes the cell at 9,550, and the schedule
-  // of half-frame 1 tracks it with taps up to sample 9,678.
+  // of half-frame 1 tracks it with taps up to sample 9,678. The filter runs
+  // with other phase and frequency shifts than the model's.
   task automatic test_boundary();
-    int cycles;
+    int     cycles;
+    longint phase;
+    longint frequency;
     start_tracking(CTRL_TRACK_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
+    kalman_setting = 32'h0206_0703;
+    write_register(REG_KALMAN, kalman_setting);
     wait_rise(mark_rise(1) + 8000);
     request_search();
     wait_rise(mark_rise(2) + SCHEDULE_RISES);
     finish_search("search of half-frame 0", cycles);
     compare_rows(0, 0, 15, "rows after the search of half-frame 0");
 
+    // Host traffic in the tracking pass of half-frame 1
+    filter_update(1, 0, phase, frequency);
+    clear_row_states();
+    allow_row(0, cell_row(0, 0), cell_row_mask(0, 0));
+    allow_row(0, cell_row(1, 0), cell_row_mask(1, 0));
+    allow_row(1, 64'h0, '1);
+    allow_row(FILTER_ROW, 64'h0, '1);
+    allow_row(FILTER_ROW, 64'(phase), '1);
+    allow_row(FILTER_ROW + 1, 64'h0, '1);
+    allow_row(FILTER_ROW + 1, 64'(frequency), '1);
+    busy_traffic(mark_rise(3) + SCHEDULE_RISES + 70, '{0, 1, 32, 33, 34, 35, 2},
+                 22, 64'h7766_5544_3322_1100, "host traffic in the schedule of half-frame 1");
+
     wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
     compare_rows(1, 0, 15, "rows after tracking half-frame 1");
-    compare_kalman(1, "filter after half-frame 1");
+    expect_register(REG_PHASE, 32'(phase), '1, "PHASE with KALMAN 0x02060703");
+    expect_register(REG_FREQUENCY, 32'(frequency), '1, "FREQUENCY with KALMAN 0x02060703");
+    expect_filter_rows(phase, frequency, "filter rows with KALMAN 0x02060703");
+    expect_row(22, 64'h7766_5544_3322_1100, '1, "free row written in the tracking pass");
     expect_register(REG_CELLS, cells_count(1), 32'hF, "CELLS after half-frame 1");
     expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "locked on the boundary cell");
   endtask
+
+  // ------------------------------------------------------------------------
+  // Noise: a full candidate list after a broken half-frame
+  // ------------------------------------------------------------------------
+  // Half-frame 0 loses 16 samples to rx_frame low, so its schedule is broken
+  // and the search waits for half-frame 1. AGC_GAIN is written to 256 for
+  // half-frame 1, which is then stored as the model stores half-frame 0,
+  // and the late taps read half-frame 2 at the model's second gain. The
+  // threshold lies below the highest bins of the noise, so the search
+  // finds eight candidates. Host cells placed around them make promotion
+  // refuse some, take others into the gaps between tracked slots and run
+  // out of free slots.
+  localparam logic [31:0] NOISE_THRESHOLD = 32'd1000;
+
+  // The first read of the traffic at the end of the search meets a cycle
+  // in which the engine itself uses the cell state, 8.2 us after the
+  // nominal search end. That rise was found by sweeping the read over the
+  // engine's accesses in this run, so it must be found again when the
+  // engine's timing moves. The read is checked the same way at any rise.
+  localparam longint PROMOTION_RISES = 253;
+
+  // Host cells of the noise run
+  localparam int NOISE_CELLS = 6;
+  localparam int PEAK_SLOT   = 1;
+  localparam int LOST_SLOT   = 2;
+
+  task automatic test_noise();
+    logic [31:0] candidates [8];
+    logic [63:0] host [8];
+    logic [63:0] tracked [8];
+    logic [63:0] promoted_rows [8];
+    int          slots [NOISE_CELLS];
+    int          found;
+    int          promoted;
+    int          cycles;
+    longint      end_rise;
+    bit          words_read [int];
+    start_tracking(CTRL_TRACK_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
+    write_register(REG_THRESHOLD, NOISE_THRESHOLD);
+    search_candidates(NOISE_THRESHOLD, candidates, found);
+    check(found == 8, $sformatf("%0d bins of the noise case reach the threshold, not eight", found));
+    noise_cells(candidates, host, slots);
+    foreach (slots[n])
+      write_row(slots[n], host[slots[n]]);
+
+    wait_rise(mark_rise(1) + 8000);
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[0][11:0]), '1, "AGC_GAIN in half-frame 0");
+    request_search();
+    write_register(REG_AGC_GAIN, 32'(expected_gain[0][11:0]));
+    u_rx.drop_frame(mark_rise(1) + 64000, 16);
+
+    // Broken half-frame 0: no search, no tracking pass, the request waits
+    wait_rise(mark_rise(2) + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd1, '1, "HALF_FRAMES after a half-frame with rx_frame low");
+    expect_register(REG_BROKEN_FRAMES, 32'd1, '1, "BROKEN_FRAMES after a half-frame with rx_frame low");
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BROKEN_FRAME, (32'h1 << IRQ_BROKEN_FRAME) | (32'h1 << IRQ_CELL_LOST),
+                    "IRQ_STATUS after a half-frame with rx_frame low");
+    expect_register(REG_STATUS, 32'h1 << STATUS_SEARCH_PENDING,
+                    (32'h1 << STATUS_SEARCH_PENDING) | (32'h1 << STATUS_SEARCH_BUSY) | (32'h1 << STATUS_LOCKED),
+                    "search still pending after a broken half-frame");
+    expect_register(REG_SEARCH_COUNT, 32'd0, '1, "no search in a broken half-frame");
+    expect_register(REG_SAMPLE_DROPS, 32'h0, '1, "cycles with rx_frame low are not dropped samples");
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[0][11:0]), '1, "AGC_GAIN written for half-frame 1");
+    for (int row = 0; row < 8; row++)
+      expect_row(row, host[row], '1, "row kept through a broken half-frame");
+    expect_register(REG_PHASE, 32'h0, '1, "PHASE after a broken half-frame");
+    expect_filter_rows(0, 0, "filter rows after a broken half-frame");
+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_BROKEN_FRAME);
+
+    // Tracking passes of half-frame 1, read while its search runs
+    wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_CELL_LOST, (32'h1 << IRQ_BROKEN_FRAME) | (32'h1 << IRQ_CELL_LOST),
+                    "IRQ.CELL_LOST after the fourth weak half-frame");
+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_CELL_LOST);
+    expect_register(REG_CELLS, 32'(NOISE_CELLS - 1), 32'hF, "CELLS after a cell was lost");
+    for (int row = 0; row < 8; row++) begin
+      read_row(row, tracked[row]);
+      check_noise_row(row, host[row], tracked[row], candidates[0]);
+    end
+    check_filter_rows("filter rows after tracking half-frame 1");
+    promote_candidates(candidates, found, tracked, promoted_rows, promoted);
+    $display("noise run: %0d of %0d candidates promoted", promoted, found);
+
+    // Host traffic as the search writes candidates and promotes them
+    clear_row_states();
+    for (int row = 0; row < 8; row++) begin
+      allow_row(row, tracked[row], '1);
+      allow_row(row, promoted_rows[row], 64'hF_FFFF);
+      allow_row(row + 8, 64'h0, '1);
+      allow_row(row + 8, candidate_row(candidates[row]), 64'h1_FFFF);
+    end
+    end_rise = mark_rise(3) + SCHEDULE_RISES + longint'(real'(SEARCH_WORK / lanes) * CORE_PERIOD / 32.552);
+    busy_traffic(end_rise + PROMOTION_RISES - ADDRESS_RISES - 20, '{0, 16, 18, 2, 20, 4, 22, 6, 24, 8, 26, 10, 28},
+                 23, 64'h0123_4567_89AB_CDEF, "host traffic at the end of the search", end_rise + PROMOTION_RISES);
+
+    // Valid half-frame 1, searched
+    finish_search("search of half-frame 1", cycles);
+    expect_register(REG_HALF_FRAMES, 32'd2, '1, "HALF_FRAMES after the valid half-frame");
+    expect_register(REG_BROKEN_FRAMES, 32'd1, '1, "BROKEN_FRAMES after the valid half-frame");
+    expect_register(REG_IRQ_STATUS, 32'h0, (32'h1 << IRQ_BROKEN_FRAME) | (32'h1 << IRQ_CELL_LOST),
+                    "IRQ_STATUS after the valid half-frame");
+    expect_register(REG_AGC_GAIN, 32'(expected_gain[1][11:0]), '1, "AGC_GAIN in half-frame 2");
+    expect_register(REG_CELLS, 32'(NOISE_CELLS - 1 + promoted) | (32'(found) << 8), 32'hF0F,
+                    "CELLS after a full candidate list");
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, "locked on the tracked cells");
+    for (int row = 0; row < 8; row++) begin
+      expect_row(row, promoted_rows[row], promoted_rows[row] == tracked[row] ? '1 : 64'hF_FFFF,
+                 "row after promotion");
+      expect_row(row + 8, candidate_row(candidates[row]), 64'h1_FFFF, "candidate row");
+    end
+    check_filter_rows("filter rows after the search of half-frame 1");
+    expect_row(23, 64'h0123_4567_89AB_CDEF, '1, "free row written at the end of the search");
+
+    // Bins around each candidate, every 64th, and the words after the bins
+    for (int bin = 0; bin < 480; bin += 64)
+      words_read[bin] = 1'b1;
+    for (int n = 0; n < found; n++) begin
+      int bin;
+      bin = int'(candidates[n][29:16]) / 20;
+      words_read[(bin + 479) % 480] = 1'b1;
+      words_read[bin] = 1'b1;
+      words_read[(bin + 1) % 480] = 1'b1;
+    end
+    foreach (words_read[word])
+      compare_trace(word);
+    for (int word = 480; word < 488; word++)
+      expect_register(TRACE_WINDOW + 16'(word), candidates[word - 480], '1, $sformatf("candidate word %0d", word));
+    expect_register(TRACE_WINDOW + 16'd488, 32'd1, '1, "trace word 488 (search count)");
+    expect_register(TRACE_WINDOW + 16'd489, 32'(cycles), '1, "trace word 489 (search cycles)");
+    compare_trace(490);
+    compare_trace(511);
+  endtask
+
+  // Host cells around the candidates c0 to c7 of the noise case
+  //   slot 0  root 0 far from every candidate
+  //   slot 1  c0 itself, weak count 2, refuses c0
+  //   slot 2  root 2 at the offset of c1, weak count 3, lost in half-frame 1
+  //   slot 3  root 1 at the offset of c1, which it must not refuse
+  //   slot 4  root 0, 20 after c2, so c2 sits at the spacing limit
+  //   slot 7  root 0 far from every candidate
+  // The model gives the cell of slot 2 a prompt magnitude of 262, below
+  // THRESHOLD >> 1. Slots 5 and 6 stay free, and the cells in the end
+  // slots are of the candidates' root, so a promotion that compares a
+  // candidate with a wrong slot shows.
+  function automatic void noise_cells(input logic [31:0] candidates [8], output logic [63:0] host [8],
+                                      output int slots [NOISE_CELLS]);
+    foreach (host[slot])
+      host[slot] = 64'h0;
+    host[0] = host_row(0, 3333);
+    host[1] = host_row(0, int'(candidates[0][29:16])) | (64'd2 << 17);
+    host[2] = host_row(2, int'(candidates[1][29:16])) | (64'd3 << 17);
+    host[3] = host_row(1, int'(candidates[1][29:16]));
+    host[4] = host_row(0, wrap_offset(int'(candidates[2][29:16]) + 20));
+    host[7] = host_row(0, 6666);
+    slots = '{0, 1, 2, 3, 4, 7};
+    foreach (candidates[n])
+      check(offset_distance(3333, int'(candidates[n][29:16])) > 40 &&
+            offset_distance(6666, int'(candidates[n][29:16])) > 40,
+            $sformatf("candidate %0d of the noise case lies near a far host cell", n));
+  endfunction
+
+  // A tracked row after one valid pass. The cell on c0 is the maximum of
+  // its bin, so it keeps its offset and its quality is that magnitude. The
+  // others move by one at most, and the weak count follows the quality.
+  function automatic void check_noise_row(input int row, input logic [63:0] host, input logic [63:0] value,
+                                          input logic [31:0] peak);
+    string   what;
+    int      weak_count;
+    what = $sformatf("row %0d reads 0x%016h after tracking half-frame 1 from 0x%016h", row, value, host);
+    if (!host[16]) begin
+      check(value == 64'h0, {what, ", expected a free slot"});
+      return;
+    end
+    if (row == LOST_SLOT) begin
+      check(value == 64'h0, {what, ", expected the lost cell's row to be zero"});
+      return;
+    end
+    weak_count = (value[35:20] < NOISE_THRESHOLD[16:1]) ? int'(host[19:17]) + 1 : 0;
+    check(value[16:14] == host[16:14] && int'(value[19:17]) == weak_count &&
+          offset_distance(int'(value[13:0]), int'(host[13:0])) <= 1, what);
+    if (row == PEAK_SLOT) begin
+      check(int'(peak[29:16]) % 20 != 0 && int'(peak[29:16]) % 20 != 19,
+            "the strongest candidate of the noise case lies on a bin edge");
+      check(value[13:0] == host[13:0] && value[35:20] == peak[15:0],
+            {what, $sformatf(", expected offset %0d and quality %0d", host[13:0], peak[15:0])});
+    end
+  endfunction
+
+  // Rows 16 and 17 against PHASE and FREQUENCY
+  task automatic check_filter_rows(input string what);
+    logic [31:0] phase;
+    logic [31:0] frequency;
+    read_register(REG_PHASE, phase);
+    read_register(REG_FREQUENCY, frequency);
+    check(phase != 32'h0, {what, ": PHASE still 0 after an update"});
+    expect_filter_rows(longint'($signed(phase)), longint'($signed(frequency)), what);
+  endtask
+
+  // Up to eight bins of the model's trace at or above a threshold, highest
+  // first and the lower bin on a tie, as candidate words
+  function automatic void search_candidates(input logic [31:0] threshold, output logic [31:0] words [8],
+                                            output int found);
+    bit taken [480];
+    found = 0;
+    foreach (words[n])
+      words[n] = 32'h0;
+    for (int n = 0; n < 8; n++) begin
+      int best;
+      best = -1;
+      for (int bin = 0; bin < 480; bin++)
+        if (!taken[bin] && expected_trace[bin][15:0] >= threshold[15:0] &&
+            (best < 0 || expected_trace[bin][15:0] > expected_trace[best][15:0]))
+          best = bin;
+      if (best < 0)
+        break;
+      taken[best] = 1'b1;
+      words[n] = {expected_trace[best][22:21], 14'(20 * best + int'(expected_trace[best][20:16])),
+                  expected_trace[best][15:0]};
+      found++;
+    end
+  endfunction
+
+  // Candidate row fields that the specification defines
+  function automatic logic [63:0] candidate_row(input logic [31:0] word);
+    return (word == 32'h0) ? 64'h0 : host_row(int'(word[31:30]), int'(word[29:16]));
+  endfunction
+
+  // Strongest first into the lowest free slot, unless a tracked cell of the
+  // same root, one promoted before included, lies within 20 offsets
+  function automatic void promote_candidates(input logic [31:0] words [8], input int found,
+                                             input logic [63:0] tracked [8], output logic [63:0] rows [8],
+                                             output int promoted);
+    promoted = 0;
+    rows = tracked;
+    for (int n = 0; n < found; n++) begin
+      bit near;
+      int free;
+      near = 1'b0;
+      free = -1;
+      for (int slot = 7; slot >= 0; slot--) begin
+        if (rows[slot][16] && rows[slot][15:14] == words[n][31:30] &&
+            offset_distance(int'(rows[slot][13:0]), int'(words[n][29:16])) <= 20)
+          near = 1'b1;
+        if (!rows[slot][16])
+          free = slot;
+      end
+      if (!near && free >= 0) begin
+        rows[free] = candidate_row(words[n]);
+        promoted++;
+      end
+    end
+  endfunction
 
   // ------------------------------------------------------------------------
   // Receive-path reset alone in mid-tracking
@@ -1034,6 +1490,8 @@ module polcalock_tb;
     expect_register(REG_PHASE, predicted_phase(expected_kalman[0][31:0], expected_kalman[1][31:0]), '1,
                     "PHASE predicted over the broken half-frame");
     expect_register(REG_FREQUENCY, expected_kalman[1][31:0], '1, "FREQUENCY kept over the broken half-frame");
+    expect_filter_rows(longint'($signed(predicted_phase(expected_kalman[0][31:0], expected_kalman[1][31:0]))),
+                       longint'($signed(expected_kalman[1][31:0])), "filter rows over the broken half-frame");
     compare_rows(0, 0, 7, "rows kept through the broken half-frame");
 
     // Outputs 0 to 18 after mark 3 still carry the phase the drops left
@@ -1081,7 +1539,7 @@ module polcalock_tb;
 
   function automatic longint next_dac_word(input longint word, input longint frequency);
     longint next;
-    next = word - (frequency >>> int'(KALMAN_RESET[28:24]));
+    next = word - (frequency >>> int'(kalman_setting[28:24]));
     return (next < 0) ? 0 : (next > 16383) ? 16383 : next;
   endfunction
 

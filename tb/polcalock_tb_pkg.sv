@@ -109,6 +109,8 @@ package polcalock_tb_pkg;
   localparam int     MACROS            = 10;
   localparam int     CAPTURE_SAMPLES   = 448;
   localparam int     CAPTURE_FIRST_ROW = 32;
+  localparam int     FILTER_ROW        = 16;
+  localparam int     STATE_ROWS        = 18;
 
   // ------------------------------------------------------------------------
   // Error log

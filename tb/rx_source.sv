@@ -22,6 +22,8 @@ module rx_source (
   longint      rise_count = 0;
   longint      mark_rise = 0;
   longint      stream_rise = -1;
+  longint      gap_rise = -1;
+  longint      gap_rises = 0;
   bit          learning = 1'b0;
   bit          aligned = 1'b0;
   bit          frame_last = 1'b1;
@@ -72,7 +74,14 @@ module rx_source (
   endfunction
 
   function automatic bit streaming();
-    return aligned && stream_rise >= 0 && rise_count + 1 >= stream_rise;
+    return aligned && stream_rise >= 0 && rise_count + 1 >= stream_rise &&
+           !(rise_count + 1 >= gap_rise && rise_count + 1 < gap_rise + gap_rises);
+  endfunction
+
+  // rx_frame low from a given rise on, so those cycles carry no sample
+  function automatic void drop_frame(input longint rise, input longint rises);
+    gap_rise = rise;
+    gap_rises = rises;
   endfunction
 
   // ------------------------------------------------------------------------

@@ -22,6 +22,11 @@ module spi_host (
   // transfers run back to back
   bit back_to_back = 1'b0;
 
+  // A transfer waits with spi_sclk low before clock pause_clock for as long
+  // as held is set, so that the testbench can place that edge in time
+  int pause_clock = 0;
+  bit held = 1'b0;
+
   initial begin
     spi_sclk = 1'b0;
     spi_cs_n = 1'b1;
@@ -40,6 +45,8 @@ module spi_host (
     spi_mosi = sent[71];
     #(HALF_PERIOD - MISO_SETUP);
     for (int i = 0; i < clocks; i++) begin
+      if (i + 1 == pause_clock)
+        wait (!held);
       received[71 - i] = spi_miso;
       #(MISO_SETUP);
       spi_sclk = 1'b1;
