@@ -571,8 +571,9 @@ first schedule, and then sets ``STATUS.STATE_READY``. The row formats are in
 Scan flip-flops replace every flip-flop after the floorplan. Four chains are
 stitched by location after global placement, with lengths within 5% of each
 other. Falling-edge (inverted-clock) flip-flops lead their chain, and a
-lockup latch stands wherever a chain passes between clock trees. No chain
-ends on a synchronizer's first stage. Each ``scan_out`` is gated by
+lockup latch stands wherever a chain passes between clock trees. No chain,
+and no stretch ahead of a lockup latch, ends on a synchronizer's first
+stage, so that stage has only its second stage as a functional load. Each ``scan_out`` is gated by
 ``scan_en``, so it is 0 in ``func`` and ``bist``.
 
 7.2 Memory BIST
