@@ -17,18 +17,26 @@ Run  Stage reached    Cells       WNS (ns)  TNS (ns)  Hold      Overflow    DRC 
 02   detailed place   56,943      +0.594    0         --        0 (trial)   --     1,024,142
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 
-The routed layout of commit f67b16d gave the figures below in
-``signoff run --only timing,layout,logic``.
+The routed layouts gave the figures below in sign-off: run 03 on commit
+f67b16d with ``signoff run --only timing,layout,logic``, run 04 on commit
+59137da with the whole ``signoff run``.
 
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 Run  Stage reached    Cells       WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
-03   routed           60,344      +0.877    0         +0.085    0           0      1,073,400
+03   routed           60,344      +0.877    0         +0.085    0           --     1,073,400
+04   GDS, sign-off    60,456      +0.796    0         +0.075    0           0      1,072,555
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 
-In that run structure failed on the three scan lockup latches, which are
-now listed under ``[[allow]]``, and crossings failed because a chain
-stretch ended on a reset synchronizer's first stage ahead of a lockup
-latch. A stitching rule against it made the clock-tree stage stop (no
-arrival at a tree buffer), so it was taken back and the crossing stays
-open. DRC and LVS were not run by sign-off.
+In run 03 crossings failed because a chain stretch ended on a reset
+synchronizer's first stage ahead of a lockup latch. Run 04
+(``04_signoff.rst``) fixed the stitching and passed every check but the
+bench's mutant score.
+
+RTL freeze
+==========
+
+The RTL is frozen from commit 4803fa9, with the die at 2,990.0 x 2,685.0 um
+and the core at 2,239.2 x 1,931.6 um, fixed from 54% utilization at the
+floorplan. A later RTL change needs a reason from a report, a review or a
+failing test, recorded here with the run that shows it.
