@@ -97,32 +97,52 @@ The project's checks of the ECO gave these lines:
 4. Build
 ========
 
-A clean clone of commit ``31010a0`` was placed beside the project with its
-build folder linked to an empty folder. ``make signoff
-SIGNOFF_OPTIONS=--record`` rebuilt release 1.1 to GDS, ran the ECO stage
-and release 1.2's GDS, and started both sign-off runs side by side. Once
-release 1.2's GDS existed, the release run of ``signoff/polcalock_eco1.toml``
-was started beside them on four threads, so that it could end within the
-session.
+Release 1.2 was built twice from a clean clone beside the project, each
+with its build folder linked to an empty folder.
+
+The first build, of commit ``31010a0``, ran ``make signoff
+SIGNOFF_OPTIONS=--record``: it rebuilt release 1.1 to GDS, ran the ECO
+stage and release 1.2's GDS, and started both sign-off runs side by side.
+Once release 1.2's GDS existed, the release run of
+``signoff/polcalock_eco1.toml`` was started beside them on four threads.
+Three sign-off runs then shared the machine's 47 GB, two of them in their
+mutant and DRC steps, and the kernel killed release 1.2's run of ``make
+signoff`` (10.6 GB resident) when memory ran out, after 19 checks had
+passed. So that run wrote no record rows, and the release run, which
+passed every other check, failed on the missing rows:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for polcalock-eco1: run once with --record, and commit it
+   SIGNOFF FAIL polcalock-eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+The second build, of commit ``d600fa6`` (later than ``31010a0`` by the
+ECO picture, a fault target's verdict test and documents, no input of
+either layout), ran the three steps one after another, with no other
+sign-off run on the machine (15 cores, 47 GB):
 
 ==========================================  ==========  =========================
 Step                                        Wall time   Result
 ==========================================  ==========  =========================
-Release 1.1 to GDS, ECO stage, ECO GDS and  about 25    every project check passed
-the project's checks                        min
-Sign-off run of release 1.1                 about 88    SIGNOFF PASS
-                                            min
-Sign-off run of release 1.2                 killed,     19 checks passed, then
-                                            time not    killed by the kernel for
-                                            logged      want of memory
-Release run of release 1.2 (``--release``,  118 min     SIGNOFF FAIL, 30 passed,
-``-j 4``)                                               record failed
-``make handoff`` (release 1.2's views)      not run     --
+``make signoff SIGNOFF_OPTIONS=--record``:  about 14    every project check passed
+release 1.1 to GDS, ECO stage, ECO GDS and  min
+the project's checks
+Both sign-off runs side by side, seven      131 min     SIGNOFF PASS for both
+threads each
+``make handoff`` (release 1.2's views)      12 min      13 views and 7 reports,
+                                                        every check passed
+Release run of release 1.2 (``--release``,  64 min      SIGNOFF PASS, 31 passed,
+``-j 8``), beside ``make handoff``                      record 20 of 20
 ==========================================  ==========  =========================
 
-The ECO stage in the clean clone wrote a ``final.def`` equal byte for byte
-to the development build's, from which ``doc/eco_region.png`` was drawn.
-The project's checks of ``make signoff`` gave these lines:
+The record run wrote 18 figures of ``polcalock-eco1`` to
+``runs/signoff.csv`` and left release 1.1's rows unchanged; they were
+committed as ``d1371c3``, which the clone then pulled (that commit changes
+``runs/signoff.csv`` alone) before ``make handoff`` and the release run.
+The ECO stage wrote the same ``final.def`` as the development build, from
+which ``doc/eco_region.png`` was drawn. The project's checks of ``make
+signoff`` and the verdicts gave these lines:
 
 .. code-block:: text
 
@@ -135,23 +155,39 @@ The project's checks of ``make signoff`` gave these lines:
    XPROP PASS 23 outputs known from 3.0 to 23.0 us (release 1.2)
    CHAINS PASS lengths 2324 2324 2324 2324 after 2388 shift cycles (release 1.1)
    SIGNOFF PASS polcalock: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   build/signoff/polcalock_eco1.log: no verdict
+   SIGNOFF PASS polcalock-eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Three sign-off runs shared the machine's 47 GB, two of them in their
-mutant and DRC steps, and the kernel killed release 1.2's run of ``make
-signoff`` (10.6 GB resident) when memory ran out, after these checks had passed:
-lock, design, size, structure, placement, antenna, grid, frozen, equiv,
-parasitics, electrical, slack, corners, bench (16 runs, the two new
-tests included), coverage, clocks, constrained, exceptions and sdc. The
-fault was the schedule of the runs, not the design; three such runs must
-not go side by side on this machine.
+``make handoff`` gave these lines:
+
+.. code-block:: text
+
+   liberty views: clock to output: 3.671 ns, 5.329 ns, 8.511 ns (in the order given), VIEWS PASS
+   timing summary: worst setup 0.669 ns, worst hold 0.053 ns over 4 modes and 2 corners
+   bist report: BIST REPORT PASS
+   ir_report: VDD 1.95 mV (0.18 %), VSS 1.81 mV (0.17 %), 48.2 mW with 25.77 mW of SRAM accesses, 100.00 % of pins annotated
+   handoff: 13 views and 7 reports in build/handoff
+
+The release run's last lines are given below.
+
+.. code-block:: text
+
+   PASS  lvs          26 of 26 items passed, 2858 s
+   PASS  mutants      2 of 2 items passed, 3825 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS polcalock-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.2 is signed off at commit ``d1371c3``. The release run's mutant
+scores are 86.7% (26 of 30) and 75% (15 of 20), by the design's own bench,
+against bars of 85% and 70%.
 
 5. Before and after
 ===================
 
-The table compares release 1.1 (run 07's release run) with release 1.2
-(sign-off's figures of the ECO on the development build, equal to the
-clean clone's layout).
+The table compares release 1.1 with release 1.2, each from the second
+build's sign-off run of ``make signoff`` (hand-off figures from run 07's
+and this run's ``make handoff``).
 
 =============================  ====================  ====================
 Figure                         Release 1.1           Release 1.2
@@ -165,50 +201,50 @@ Goals                          --                    cells_added 14 of at
                                                      most 184,
                                                      nets_rerouted 79 of
                                                      at most 259
+Synthesized cells              37,592                37,826
 Scan flip-flops, chains        9,296, 4 x 2,324      9,299, 2,327 in chain
                                                      2 (spread 0.13%)
 Setup slack (sign-off)         +0.574 ns             +0.568 ns
 Hold slack (sign-off)          +0.070 ns             +0.070 ns
+Setup, hold (hand-off)         +0.673, +0.053 ns     +0.669, +0.053 ns
 Clock skew, insertion          0.839 ns, 2.657 ns    0.838 ns, 2.658 ns
 Frozen (sign-off)              --                    7 of 7: ports, pins,
                                                      pin order, outline,
                                                      placement, TopMetal1
                                                      and TopMetal2
 Router DRC, antennas           0, 0                  0, 0
-DRC, LVS, IR (sign-off)        pass, pass, 0.101%    pass, pass, 0.101%
+DRC, LVS (sign-off)            pass, pass            pass, pass
+IR (sign-off)                  0.101%                VDD 0.096%, VSS 0.101%
+IR (hand-off, search)          VDD 0.18%, VSS 0.17%  VDD 0.18%, VSS 0.17%
 Power (sign-off)               28.64 mW              28.65 mW
-Mutant survivors (release)     9                     9, the same ones
+Clock and register power       22.03 mW              22.04 mW
+Coverage, lines and branches   97.8%, 95.6% (all     97.8%, 95.6% (all
+                               runs); 97.6%, 95.2%   runs); 97.6%, 95.2%
+                               own bench             own bench
+Mutants, own bench (release)   86.7%, 75.0%          86.7%, 75.0%
+Mutant survivors (release)     4, 20, 25, 30, 92,    the same nine
+                               95, 101, 102, 103
+                               (101 caught by the
+                               search-count run)
 =============================  ====================  ====================
 
-The release run's last lines are given below.
-
-.. code-block:: text
-
-   PASS  mutants      2 of 2 items passed, 7061 s
-   PASS  goals        7 of 7 items passed, 0 s
-   ERROR record       0 of 1 items passed, 0 s
-           error run: runs/signoff.csv has no row for polcalock-eco1: run once with --record, and commit it
-   SIGNOFF FAIL polcalock-eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-
-Every check of the release bars passed but the record, whose rows of
-``polcalock-eco1`` the killed ``--record`` run of ``make signoff`` should
-have written. The mutant survivors are those of release 1.1 (4, 20, 25,
-30, 92, 95, 101, 102, 103), so no mutant of the new logic survived the
-patched bench.
+The mutant survivors are release 1.1's, so no mutant of the new logic
+survived the patched bench.
 
 6. Not run or open
 ==================
 
-* Release 1.2 is not signed off. ``make signoff`` has no verdict for it,
-  since its run was killed (section 4), and the release run failed only on
-  the missing record rows. The next step is one ``make signoff
-  SIGNOFF_OPTIONS=--record`` from a clean clone with no other sign-off run
-  beside it, the rows committed, and the release run again.
-* ``make handoff`` for release 1.2 was not run in the clean clone.
 * The timing correlation's correction of the flow's extraction
   (specification section 9.4) is not made. The ECO's margins cover it.
-* The CI time with the mutants moved out and the ECO's checks added was
-  not measured on a quiet machine.
 * ``make eco-equivalence-fault`` fails as it must, but eqcheck's verdict
   (INCONCLUSIVE) does not name ``irq_status_q[7]``, so it shows that a
   wrong ECO fails, not where.
+* The patched bench does not toggle ``LOCKED`` on consecutive edges (R14),
+  provokes no pulse of ``LOCKED`` (R16), does not observe the fall of
+  ``LOCKED`` after a receive-path reset (R21), and reaches the first cycle
+  after a reset only as the first SPI transfer after it (R18). The race of
+  R19 is fixed in the RTL and proved by equivalence, not simulated.
+* ``doc/clock_gates.rst`` gives release 1.1's gates; it is not generated
+  again for release 1.2 (R31).
+* CI, with the mutant runs moved to ``make signoff`` and the ECO's checks
+  added, passed in 627 s on commit ``d600fa6``.

@@ -21,9 +21,10 @@ The routed layouts gave the figures below in sign-off: run 03 on commit
 f67b16d with ``signoff run --only timing,layout,logic``, run 04 on commit
 59137da with the whole ``signoff run``, and run 05 with ``make signoff`` in
 a clean clone of commit b7c6976 and the release run of commit 7c31c39,
-run 06 with ``make signoff`` in a clean clone of commit aab391c, and run 07
+run 06 with ``make signoff`` in a clean clone of commit aab391c, run 07
 with ``make signoff`` and the release run in a clean clone of commit
-045082f.
+045082f, and run 08 with ``make signoff`` in a clean clone of commit
+d600fa6 and the release run after its record rows (d1371c3).
 
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 Run  Stage reached    Cells       WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
@@ -49,7 +50,10 @@ bars are now met, and its release run was stopped unfinished. Run 07 (``07_relea
 judged commit 045082f from a clean clone: ``make signoff`` and the
 release run both ended SIGNOFF PASS, with every figure equal to run 06's.
 Run 08 (``08_release_1_2.rst``) made release 1.2 as an ECO of release
-1.1's routed layout; its release run failed only on a missing record row.
+1.1's routed layout. Its first build's release run failed only on a
+missing record row; its second, from a clean clone of commit d600fa6 and
+its record rows (d1371c3), ended SIGNOFF PASS in ``make signoff`` and in
+the release run.
 
 RTL freeze
 ==========
