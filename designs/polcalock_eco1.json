@@ -88,7 +88,9 @@
       "+test=lock_reset"
     ],
     "timescale": "1ns/1ps",
-    "inc": []
+    "inc": [
+      "build/eco/source/tb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/polcalock_model.py",

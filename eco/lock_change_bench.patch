@@ -1,25 +1,6 @@
-diff -ruN a/tb/polcalock_tb.sv b/tb/polcalock_tb.sv
---- a/tb/polcalock_tb.sv	2026-12-23 12:00:06.316615500 +0000
-+++ b/tb/polcalock_tb.sv	2026-12-23 16:23:58.136528894 +0000
-@@ -400,6 +400,8 @@
-       "noise":          limit = 21;
-       "bist_diag":      limit = 3;
-       "search_count":   limit = 180;
-+      "lock_change":    limit = 22;
-+      "lock_reset":     limit = 12;
-       default:          limit = 2;
-     endcase
-     repeat (limit)
-@@ -420,6 +422,8 @@
-       "spi_abort":      test_spi_abort();
-       "noise":          test_noise();
-       "search_count":   test_search_count();
-+      "lock_change":    test_lock_change();
-+      "lock_reset":     test_lock_reset();
-       default:          fail($sformatf("unknown test %s", test_name));
-     endcase
-   endtask
-@@ -719,9 +723,9 @@
+--- a/tb/polcalock_tb.sv
++++ b/tb/polcalock_tb.sv
+@@ -724,9 +724,9 @@
      check_read_back('{32'h0, 32'h1234, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET, 32'h0, 32'h0},
                      '{32'hFFFF_FFDC, 32'h5A5A_C3A5, 32'hC3C3_2A5A, 32'hF0F0_D234, 32'hF3F5_EAF1,
                        32'hFFFF_FFFF, 32'hFFFF_F9A7, 32'hFFFF_FFAA, 32'hFFFF_FF9D},
@@ -31,305 +12,33 @@ diff -ruN a/tb/polcalock_tb.sv b/tb/polcalock_tb.sv
                      '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
                        32'h0, 32'h0},
                      '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
-@@ -1810,6 +1814,295 @@
-           $sformatf("dac_data %0d after %0d loads, expected 5300 after %0d", dac_data, u_monitor.dac_loads, loads));
-   endtask
+@@ -1838,11 +1838,22 @@
+   // Runs of later releases
+   // ========================================================================
+   // The bench patch of each later release replaces these two.
++  `include "lock_change_tests.svh"
++
+   function automatic int release_limit(input string name);
+-    return 0;
++    case (name)
++      "lock_change": return 22;
++      "lock_reset":  return 12;
++      default:       return 0;
++    endcase
+   endfunction
  
-+  // ------------------------------------------------------------------------
-+  // LOCK_CHANGE interrupt
-+  // ------------------------------------------------------------------------
-+  // irq edges, numbered by the core_clk rise that launched them
-+  int     irq_rises = 0;
-+  int     irq_falls = 0;
-+  longint irq_rise_edge = -1;
-+  longint irq_fall_edge = -1;
-+
-+  always @(posedge irq)
-+    if (reset_done) begin
-+      irq_rises++;
-+      irq_rise_edge = core_edge($realtime);
-+    end
-+
-+  always @(negedge irq)
-+    if (reset_done) begin
-+      irq_falls++;
-+      irq_fall_edge = core_edge($realtime);
-+    end
-+
-+  function automatic longint core_edge(input realtime when);
-+    return longint'($floor((when - CORE_FIRST_RISE) / CORE_PERIOD + 0.5));
-+  endfunction
-+
-+  function automatic realtime core_edge_time(input longint number);
-+    return CORE_FIRST_RISE + real'(number) * CORE_PERIOD;
-+  endfunction
-+
-+  localparam real         RX_PERIOD   = 32.552;
-+  localparam logic [31:0] LOCK_CHANGE = 32'h1 << IRQ_LOCK_CHANGE;
-+  localparam logic [31:0] LOCKED_BIT  = 32'h1 << STATUS_LOCKED;
-+
-+  // IRQ_STATUS bits that the receive path's drops may set
-+  localparam logic [31:0] DROP_MASK = ~((32'h1 << IRQ_SAMPLE_DROP) | (32'h1 << IRQ_BROKEN_FRAME));
-+
-+  // A write whose last data clock rises at a given time. The transfer waits
-+  // with spi_sclk low before that clock, which follows the release by the
-+  // host's 1 ns MISO setup.
-+  task automatic placed_write(input logic [15:0] address, input logic [31:0] data, input realtime last_clock);
-+    if (last_clock - $realtime < 6000.0) begin
-+      fail($sformatf("write of 0x%04h could not be placed at %0t", address, last_clock));
-+      return;
-+    end
-+    u_spi.pause_clock = 56;
-+    u_spi.held = 1'b1;
-+    fork
-+      u_spi.write(address, data);
-+      begin
-+        #(last_clock - 1.0 - $realtime);
-+        u_spi.held = 1'b0;
-+      end
-+    join
-+    u_spi.pause_clock = 0;
-+  endtask
-+
-+  // The last data clock is placed 0.4 of a period ahead of the core_clk
-+  // rise it aims at, away from both core_clk edges
-+  function automatic realtime clock_ahead_of(input longint number);
-+    return core_edge_time(number) - 0.4 * CORE_PERIOD;
-+  endfunction
-+
-+  task automatic refuse_bist();
-+    write_register(REG_BIST_CTRL, BIST_ENABLE);
-+    write_register(REG_BIST_CTRL, BIST_ENABLE | BIST_START);
-+    write_register(REG_BIST_CTRL, 32'h0);
-+  endtask
-+
-+  // A clear of LOCK_CHANGE whose write is aimed at core_clk edge target, for
-+  // an event expected to set the bit at that edge. The bit is clear and
-+  // enabled before, so the irq rise gives the edge that set it whatever
-+  // the outcome. A clear at that edge or before leaves the bit set, a later
-+  // one clears it and irq falls one edge after the write.
-+  int lock_clears_met = 0;
-+
-+  task automatic clear_at_event(input longint target, input longint latency, input longint done_rise,
-+                                input bit locked, input string what, output longint set_edge);
-+    int rises;
-+    int falls;
-+    rises = irq_rises;
-+    falls = irq_falls;
-+    set_edge = -1;
-+    check(irq === 1'b0, {what, ": irq high before the event"});
-+    if (core_edge_time(target) - 15000.0 > $realtime)
-+      #(core_edge_time(target) - 15000.0 - $realtime);
-+    placed_write(REG_IRQ_STATUS, LOCK_CHANGE, clock_ahead_of(target - latency));
-+    wait_rise(done_rise);
-+    expect_register(REG_STATUS, locked ? LOCKED_BIT : 32'h0, LOCKED_BIT, what);
-+    check(irq_rises == rises + 1, $sformatf("%s: irq rose %0d times, expected once", what, irq_rises - rises));
-+    if (irq_rises != rises + 1) begin
-+      expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, what);
-+      return;
-+    end
-+    set_edge = irq_rise_edge - 1;
-+    $display("%s: LOCK_CHANGE set at core_clk edge %0d, clear written at %0d (%0d)", what, set_edge, target,
-+             set_edge - target);
-+    if (set_edge >= target) begin
-+      check(irq_falls == falls && irq === 1'b1,
-+            $sformatf("%s: irq fell at edge %0d, the clear came %0d edges before the event", what, irq_fall_edge,
-+                      set_edge - target));
-+      expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, $sformatf("%s, clear %0d edges before", what,
-+                                                                  set_edge - target));
-+      if (set_edge == target)
-+        lock_clears_met++;
-+    end else begin
-+      check(irq_falls == falls + 1 && irq_fall_edge == target + 1 && irq === 1'b0,
-+            $sformatf("%s: irq fell %0d times, last at edge %0d, expected once at %0d", what, irq_falls - falls,
-+                      irq_fall_edge, target + 1));
-+      expect_register(REG_IRQ_STATUS, 32'h0, '1, $sformatf("%s, clear %0d edges after", what, target - set_edge));
-+    end
-+  endtask
-+
-+  // ------------------------------------------------------------------------
-+  // LOCK_CHANGE on lock gained and lost, its clear and identification
-+  // ------------------------------------------------------------------------
-+  // One cell is tracked. Lock is gained in the schedule of half-frame 0,
-+  // lost in that of half-frame 1 after the host has taken the cell out, and
-+  // gained again in that of half-frame 2 after the host has put it back.
-+  // All three events come at the same point of a schedule, which starts at
-+  // a sample clock edge. A half-frame lasts 575,041.66 core_clk cycles, so
-+  // an event comes 575,041 or 575,042 cycles after the one before,
-+  // depending on where that edge falls in the core_clk cycle. The clear
-+  // aimed at the second event takes the later count. When that was wrong,
-+  // the third pair is 575,042 apart for certain, so the third event is
-+  // waited for only then, and its clear meets it.
-+  task automatic test_lock_change();
-+    longint first_edge;
-+    longint second_edge;
-+    longint third_edge;
-+    longint clear_edge;
-+    longint latency;
-+    longint cycles;
-+    real    half_frame;
-+    int     falls;
-+    start_tracking(CTRL_TRACK_ENABLE, 32'h0);
-+    write_row(1, 64'h0);
-+    write_row(2, 64'h0);
-+
-+    // Identification, and bits 31:8 of both registers
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE);
-+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE, '1, "IRQ_ENABLE[7] written 1 reads 1 (release 1.1 reads 0)");
-+    write_register(REG_IRQ_ENABLE, '1);
-+    expect_register(REG_IRQ_ENABLE, 32'hFF, '1, "IRQ_ENABLE written with all ones");
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE);
-+    expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS before lock");
-+    expect_register(REG_STATUS, 32'h0, LOCKED_BIT, "not locked before the first schedule");
-+    check(irq === 1'b0 && irq_rises == 0, "irq high before lock");
-+
-+    // Lock gained
-+    wait_rise(mark_rise(2) + SCHEDULE_RISES + 1500);
-+    expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT, "locked on one cell");
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, "LOCK_CHANGE after lock gained");
-+    check(irq_rises == 1 && irq === 1'b1, $sformatf("irq rose %0d times at lock gained, expected once", irq_rises));
-+    first_edge = irq_rise_edge - 1;
-+
-+    // irq follows IRQ_ENABLE[7]
-+    write_register(REG_IRQ_ENABLE, 32'h7F);
-+    check(irq === 1'b0, "irq high with LOCK_CHANGE set and IRQ_ENABLE[7] = 0");
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE);
-+    check(irq === 1'b1, "irq low with LOCK_CHANGE set and enabled");
-+
-+    // Writes of 0 leave the bit, a clear of bit 7 leaves bit 6
-+    refuse_bist();
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED), '1, "BIST_REFUSED beside LOCK_CHANGE");
-+    write_register(REG_IRQ_STATUS, ~LOCK_CHANGE);
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, "IRQ_STATUS written with 0 in bit 7 and ones elsewhere");
-+    check(irq === 1'b1, "irq low after 0 was written to LOCK_CHANGE");
-+    write_register(REG_IRQ_STATUS, 32'h0);
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, "IRQ_STATUS written with 0");
-+    refuse_bist();
-+
-+    // This clear also gives the edges from the last data clock to the write
-+    falls = irq_falls;
-+    clear_edge = core_edge($realtime + 10000.0);
-+    placed_write(REG_IRQ_STATUS, LOCK_CHANGE, clock_ahead_of(clear_edge));
-+    check(irq === 1'b0 && irq_falls == falls + 1, "irq still high after LOCK_CHANGE was cleared");
-+    latency = irq_fall_edge - 1 - clear_edge;
-+    $display("a write takes effect %0d core_clk edges after its last data clock", latency);
-+    check(latency >= 0 && latency <= 40, $sformatf("write latency of %0d core_clk edges", latency));
-+    expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED, '1, "IRQ_STATUS after 1 was written to bit 7 alone");
-+    write_register(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED);
-+    expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after both clears");
-+
-+    // Lock lost: the cell taken out before the schedule of half-frame 1
-+    half_frame = real'(HALF_FRAME_RISES) * RX_PERIOD / CORE_PERIOD;
-+    cycles = longint'($floor(half_frame));
-+    check(half_frame - real'(cycles) > 0.5, "the order of the clears needs more than half a cycle over whole cycles");
-+    wait_rise(mark_rise(2) + 12000);
-+    write_row(0, 64'h0);
-+    clear_at_event(first_edge + cycles + 1, latency, mark_rise(3) + SCHEDULE_RISES + 1500, 1'b0,
-+                   "lock lost with a clear aimed at the event", second_edge);
-+    if (irq === 1'b1) begin
-+      write_register(REG_IRQ_STATUS, LOCK_CHANGE);
-+      check(irq === 1'b0, "irq still high after LOCK_CHANGE was cleared");
-+    end
-+    expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS before the cell is put back");
-+
-+    // Lock gained again, only where the clear above missed: the cell put
-+    // back before the schedule of half-frame 2
-+    if (lock_clears_met == 0 && second_edge >= 0) begin
-+      wait_rise(mark_rise(3) + 12000);
-+      write_row(0, host_row(0, 832));
-+      clear_at_event(second_edge + cycles + 1, latency,
-+                     mark_rise(4) + SCHEDULE_RISES + 1500, 1'b1, "lock gained with a clear aimed at the event",
-+                     third_edge);
-+    end
-+    check(lock_clears_met == 1, "no clear met the cycle of its event");
-+  endtask
-+
-+  // ------------------------------------------------------------------------
-+  // LOCK_CHANGE across each reset alone
-+  // ------------------------------------------------------------------------
-+  // Lock is gained with IRQ_ENABLE[7] = 0. A receive-path reset leaves it,
-+  // an engine reset drops it, and rst_n clears both bits. The transfers
-+  // after each reset run back to back from its release.
-+  task automatic test_lock_reset();
-+    int rises;
-+    start_tracking(CTRL_TRACK_ENABLE, 32'h1 << IRQ_BIST_REFUSED);
-+
-+    // Lock gained, irq stays low
-+    wait_rise(mark_rise(2) + SCHEDULE_RISES + 1500);
-+    expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT, "locked on the workload cells");
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, "LOCK_CHANGE after lock gained with it disabled");
-+    check(irq === 1'b0 && irq_rises == 0, "irq rose at lock gained with IRQ_ENABLE[7] = 0");
-+    write_register(REG_IRQ_STATUS, LOCK_CHANGE);
-+    expect_register(REG_IRQ_STATUS, 32'h0, '1, "LOCK_CHANGE cleared while locked");
-+
-+    // Receive-path reset alone
-+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_RX_RESET);
-+    u_spi.back_to_back = 1'b1;
-+    expect_register(REG_STATUS, LOCKED_BIT | 32'h2, LOCKED_BIT | 32'h3, "locked with the receive path in reset");
-+    expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "IRQ_STATUS in receive-path reset");
-+    expect_register(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST_REFUSED, '1, "IRQ_ENABLE in receive-path reset");
-+    write_register(REG_CTRL, CTRL_TRACK_ENABLE);
-+    expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "first transfer after the receive-path reset");
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED));
-+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED), '1,
-+                    "IRQ_ENABLE written after the receive-path reset");
-+    u_spi.back_to_back = 1'b0;
-+    expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT | 32'h3, "locked after the receive-path reset");
-+    check(irq === 1'b0 && irq_rises == 0, "irq rose in a receive-path reset while locked");
-+
-+    // Engine reset alone, while locked
-+    write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_ENGINE_RESET);
-+    u_spi.back_to_back = 1'b1;
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, DROP_MASK, "engine reset while locked");
-+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED), '1, "IRQ_ENABLE in engine reset");
-+    expect_register(REG_STATUS, 32'h3, LOCKED_BIT | 32'h3, "lock dropped by engine reset");
-+    write_register(REG_CTRL, CTRL_TRACK_ENABLE);
-+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, DROP_MASK, "first transfer after the engine reset");
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE);
-+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE, '1, "IRQ_ENABLE written after the engine reset");
-+    u_spi.back_to_back = 1'b0;
-+    expect_register(REG_STATUS, 32'h0, LOCKED_BIT | 32'h3, "not locked after the engine release");
-+    check(irq === 1'b1 && irq_rises == 1, $sformatf("irq rose %0d times at the engine reset, expected once",
-+                                                    irq_rises));
-+
-+    // rst_n in the middle of a write, with LOCK_CHANGE set and enabled
-+    fork
-+      u_spi.write(REG_THRESHOLD, 32'h4321);
-+      begin
-+        #(3000.0);
-+        #(core_rise_after($realtime) + 1.0 - $realtime);
-+        check(irq === 1'b1, "irq low before rst_n fell");
-+        rst_n = 1'b0;
-+        u_rx.relearn();
-+        #(2.0);
-+        check(irq === 1'b0, "irq still high 2 ns after rst_n fell");
-+      end
-+    join
-+    #(300.0);
-+    rst_n = 1'b1;
-+    #(20.0);
-+    u_spi.back_to_back = 1'b1;
-+    expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "first transfer after rst_n");
-+    expect_register(REG_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after rst_n");
-+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE);
-+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE, '1, "IRQ_ENABLE written after rst_n");
-+    u_spi.back_to_back = 1'b0;
-+    expect_register(REG_STATUS, 32'h3, LOCKED_BIT | 32'h3, "both soft resets held after rst_n");
-+    wait_aligned();
-+
-+    // No event at the releases, since LOCKED stays 0
-+    rises = irq_rises;
-+    release_engine(32'h0);
-+    expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "IRQ_STATUS after the engine release that follows rst_n");
-+    check(irq === 1'b0 && irq_rises == rises, "irq rose at the engine release after rst_n");
-+  endtask
-+
-   function automatic logic [63:0] host_row_of(input int slot);
-     case (slot)
-       0:       return host_row(0, 832);
-diff -ruN a/tb/polcalock_tb_pkg.sv b/tb/polcalock_tb_pkg.sv
---- a/tb/polcalock_tb_pkg.sv	2026-12-23 12:00:06.316615500 +0000
-+++ b/tb/polcalock_tb_pkg.sv	2026-12-23 16:23:56.255522730 +0000
+   task automatic run_release_test(input string name, output bit known);
+-    known = 1'b0;
++    known = 1'b1;
++    case (name)
++      "lock_change": test_lock_change();
++      "lock_reset":  test_lock_reset();
++      default:       known = 1'b0;
++    endcase
+   endtask
+ endmodule
+--- a/tb/polcalock_tb_pkg.sv
++++ b/tb/polcalock_tb_pkg.sv
 @@ -80,6 +80,7 @@
    localparam int IRQ_CELL_LOST     = 4;
    localparam int IRQ_BROKEN_FRAME  = 5;

@@ -400,7 +400,7 @@ module polcalock_tb;
       "noise":          limit = 21;
       "bist_diag":      limit = 3;
       "search_count":   limit = 180;
-      default:          limit = 2;
+      default:          limit = (release_limit(test_name) > 0) ? release_limit(test_name) : 2;
     endcase
     repeat (limit)
       #(1.0e6);
@@ -420,7 +420,12 @@ module polcalock_tb;
       "spi_abort":      test_spi_abort();
       "noise":          test_noise();
       "search_count":   test_search_count();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default: begin
+        bit known;
+        run_release_test(test_name, known);
+        if (!known)
+          fail($sformatf("unknown test %s", test_name));
+      end
     endcase
   endtask
 
@@ -1828,4 +1833,16 @@ module polcalock_tb;
     d = (a - b + 9600) % 9600;
     return (d > 4800) ? 9600 - d : d;
   endfunction
+
+  // ========================================================================
+  // Runs of later releases
+  // ========================================================================
+  // The bench patch of each later release replaces these two.
+  function automatic int release_limit(input string name);
+    return 0;
+  endfunction
+
+  task automatic run_release_test(input string name, output bit known);
+    known = 1'b0;
+  endtask
 endmodule
