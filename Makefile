@@ -321,7 +321,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 FINAL        := $(LAYOUT_DIR)/final
 
-.PHONY: gds density drc handoff pads
+.PHONY: gds density drc handoff pads layout-checksums
+
+# Checksums of both releases' final views, with the GDS dates zeroed, so
+# that a later rebuild can be compared with a recorded one
+layout-checksums: $(FINAL).def $(GDS_FILE)
+	$(PYTHON) scripts/layout_checksums.py $(FINAL).def $(GDS_FILE) \
+		$(wildcard $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/final.gds)
 
 # The routing stage writes the final views beside its database.
 $(FINAL).def $(FINAL).odb $(FINAL).v: $(LAYOUT_DIR)/8_route.odb ;
