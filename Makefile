@@ -275,18 +275,31 @@ eco-scan-sim-fault: $(ECO_LAYOUT)/9_eco.odb
 SIGNOFF         ?= signoff
 SIGNOFF_CI      := lock,design,bench,coverage
 SIGNOFF_ECO_CI  := lock,design,bench,coverage,mutants
-SIGNOFF_THREADS := 8
 PLACED          := $(LAYOUT_DIR)/6_detail_place
+
+# Threads of the two sign-off runs in CI, pinned for a 15-core machine. The
+# released configuration's mutant check sets the CI time and takes twelve.
+# Release 1.1's checks need a few minutes and run beside it on the other
+# three.
+SIGNOFF_THREADS      := 12
+SIGNOFF_BASE_THREADS := 3
 
 .PHONY: ci model-test signoff-ci check-placed check-placed-fault early equivalence-placed
 
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Both runs go side by side, each into its own log, which is printed once
+# both have ended.
 signoff-ci: eco-apply
-	$(SIGNOFF) run signoff/polcalock.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff_ci
+	@mkdir -p $(BUILD)
+	@$(SIGNOFF) run signoff/polcalock.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_BASE_THREADS) \
+		--out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 & release_1_1=$$!; \
 	$(SIGNOFF) run signoff/polcalock_eco1.toml --only $(SIGNOFF_ECO_CI) -j $(SIGNOFF_THREADS) \
-		--out $(BUILD)/signoff_eco1_ci
+		--out $(BUILD)/signoff_eco1_ci > $(BUILD)/signoff_eco1_ci.log 2>&1; release_1_2=$$?; \
+	wait $$release_1_1; release_1_1=$$?; \
+	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_eco1_ci.log; \
+	test $$release_1_1 -eq 0 && test $$release_1_2 -eq 0
 
 check-placed: $(PLACED).odb
 	$(LAYOUT_RUN) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 \

@@ -103,6 +103,10 @@ module output_monitor (
       frames++;
       pulse_width = 0;
     end
+    if (frames == 0 && rise_count == release_rise + START_BOUND + 1 && frame_pulse !== 1'b1)
+      fail($sformatf("no frame_pulse within %0d rises of reset release", START_BOUND));
+    else if (frames > 0 && rise_count == last_pulse_rise + FRAME_RISES + step_rises + 1)
+      fail($sformatf("no frame_pulse %0d rises after frame pulse %0d", FRAME_RISES + step_rises, frames - 1));
     if (frame_pulse === 1'b1) begin
       pulse_width++;
       if (pulse_width == FRAME_PULSE_RISES + 1)

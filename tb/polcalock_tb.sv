@@ -261,6 +261,13 @@ module polcalock_tb;
       @(posedge rx_clk);
   endtask
 
+  // core_clk cycles as rx_clk rises, rounded up
+  localparam real RX_CLOCK_PERIOD = 32.552;
+
+  function automatic longint cycle_rises(input longint cycles);
+    return longint'($ceil(real'(cycles) * CORE_PERIOD / RX_CLOCK_PERIOD));
+  endfunction
+
   // A write takes effect on its last data bit, 5.55 us after chip select
   localparam longint WRITE_RISES = 171;
 
@@ -362,7 +369,7 @@ module polcalock_tb;
   // Run control
   // ========================================================================
   task automatic finish_run();
-    $display("checks: %0d, failed: %0d", check_count, error_count);
+    $display("checks: %0d, failed: %0d, at %0.1f us", check_count, error_count, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -388,23 +395,38 @@ module polcalock_tb;
     finish_run();
   end
 
-  // Simulated-time limit of each run, in milliseconds
+  // Run lengths in us, the runs' own end times with about 2% added
+  localparam longint WORKLOAD_LIMIT_US     = 20800;
+  localparam longint BOUNDARY_LIMIT_US     = 15800;
+  localparam longint RESET_RX_LIMIT_US     = 15900;
+  localparam longint RESET_ENGINE_LIMIT_US = 20600;
+  localparam longint NOISE_LIMIT_US        = 18900;
+  localparam longint BIST_LIMIT_US         = 450;
+  localparam longint BIST_DIAG_LIMIT_US    = 1000;
+  localparam longint RESET_CHIP_LIMIT_US   = 800;
+  localparam longint SPI_ABORT_LIMIT_US    = 1900;
+  localparam longint SEARCH_COUNT_LIMIT_US = 174000;
+
+  // Simulated-time limit of each run, just above its normal length. Every
+  // wait for an event of the design has a deadline of its own as well.
   initial begin
-    int limit;
+    longint limit_us;
     #(1.0);
     case (test_name)
-      "workload":       limit = 22;
-      "boundary":       limit = 18;
-      "reset_rx":       limit = 18;
-      "reset_engine":   limit = 22;
-      "noise":          limit = 21;
-      "bist_diag":      limit = 3;
-      "search_count":   limit = 180;
-      default:          limit = (release_limit(test_name) > 0) ? release_limit(test_name) : 2;
+      "workload":       limit_us = WORKLOAD_LIMIT_US;
+      "boundary":       limit_us = BOUNDARY_LIMIT_US;
+      "reset_rx":       limit_us = RESET_RX_LIMIT_US;
+      "reset_engine":   limit_us = RESET_ENGINE_LIMIT_US;
+      "noise":          limit_us = NOISE_LIMIT_US;
+      "bist":           limit_us = BIST_LIMIT_US;
+      "bist_diag":      limit_us = BIST_DIAG_LIMIT_US;
+      "reset_chip":     limit_us = RESET_CHIP_LIMIT_US;
+      "spi_abort":      limit_us = SPI_ABORT_LIMIT_US;
+      "search_count":   limit_us = SEARCH_COUNT_LIMIT_US;
+      default:          limit_us = (release_limit(test_name) > 0) ? 1000 * release_limit(test_name) : 2000;
     endcase
-    repeat (limit)
-      #(1.0e6);
-    fail($sformatf("watchdog: %s still running after %0d ms", test_name, limit));
+    #(1000.0 * real'(limit_us));
+    fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
     finish_run();
   end
 
@@ -439,18 +461,18 @@ module polcalock_tb;
   task automatic run_bist(input logic [31:0] options, output logic [31:0] result, output int cycles);
     logic [31:0] data;
     bit          busy_seen;
+    realtime     deadline;
     write_register(REG_BIST_CTRL, BIST_ENABLE | options);
     write_register(REG_BIST_CTRL, BIST_ENABLE | options | BIST_START);
+    deadline = $realtime + real'(BIST_CYCLE_BOUND) * CORE_PERIOD;
     busy_seen = 1'b0;
     result = '0;
-    for (int n = 0; n < 40; n++) begin
+    do begin
       read_register(REG_BIST_STATUS, data);
       if (data[16])
         busy_seen = 1'b1;
-      if (data[17])
-        break;
-    end
-    check(data[17] == 1'b1, "BIST_STATUS.DONE after 40 polls (290 us)");
+    end while (!data[17] && $realtime < deadline);
+    check(data[17] == 1'b1, "BIST_STATUS.DONE within 8,000 cycles of the start");
     check(data[16] == 1'b0, "BIST_STATUS.BUSY clear once done");
     check(busy_seen, "BIST_STATUS.BUSY seen while the test ran");
     result = data;
@@ -758,14 +780,27 @@ module polcalock_tb;
   // ------------------------------------------------------------------------
   // Shared steps of the tracking runs
   // ------------------------------------------------------------------------
-  // Waits for irq with only SEARCH_DONE enabled, then checks the figures
-  task automatic finish_search(input string what, output int cycles);
+  // The search of the half-frame that a mark ends follows the schedule's
+  // start, its tracking passes and the filter update, and takes at most
+  // SEARCH_WORK / LANES + SEARCH_OVERHEAD cycles.
+  localparam longint SCHEDULE_CYCLES = 4096;
+
+  function automatic longint search_deadline(input longint mark);
+    return mark + SCHEDULE_RISES + cycle_rises(SEARCH_WORK / lanes + SEARCH_OVERHEAD + SCHEDULE_CYCLES);
+  endfunction
+
+  // irq high by a given rise, or a failure there
+  task automatic wait_irq(input longint deadline, input string what);
+    while (irq !== 1'b1 && u_rx.rise_count < deadline)
+      @(posedge rx_clk or posedge irq);
+    check(irq === 1'b1, $sformatf("%s by rise %0d", what, deadline));
+  endtask
+
+  // Waits for irq with only SEARCH_DONE enabled, then checks the figures.
+  // The mark is the one that ends the searched half-frame.
+  task automatic finish_search(input string what, output int cycles, input longint mark);
     logic [31:0] data;
-    realtime     bound;
-    bound = real'(SEARCH_WORK / lanes + 20000) * CORE_PERIOD;
-    for (realtime waited = 0.0; waited < bound && irq !== 1'b1; waited += 1000.0)
-      #(1000.0);
-    check(irq === 1'b1, $sformatf("%s: no SEARCH_DONE interrupt", what));
+    wait_irq(search_deadline(mark), $sformatf("%s: no SEARCH_DONE interrupt", what));
     read_register(REG_SEARCH_CYCLES, data);
     cycles = int'(data);
     check(cycles >= SEARCH_WORK / lanes && cycles - SEARCH_WORK / lanes <= SEARCH_OVERHEAD,
@@ -899,6 +934,15 @@ module polcalock_tb;
     return 32'(tracked) | (32'(candidates) << 8);
   endfunction
 
+  // A capture armed before a mark holds the 448 outputs after it, one every
+  // 16 rises, and is done by this many rises after the mark
+  localparam longint CAPTURE_RISES = 16 * CAPTURE_SAMPLES + 400;
+
+  task automatic wait_capture(input longint mark, input string what);
+    wait_rise(mark + CAPTURE_RISES);
+    wait_status(STATUS_CAPTURE_DONE, 1'b1, 1, what);
+  endtask
+
   // A search request for the schedule of half-frame 0
   task automatic request_search();
     write_register(REG_SEARCH_CMD, 32'h1);
@@ -994,8 +1038,7 @@ module polcalock_tb;
                  mark_rise(2) + CELLS_BOUND_RISES, 3);
 
     // Capture of the outputs after mark 2, read while the search runs
-    wait_rise(mark_rise(2) + 16 * CAPTURE_SAMPLES + 400);
-    wait_status(STATUS_CAPTURE_DONE, 1'b1, 4, "sample capture");
+    wait_capture(mark_rise(2), "sample capture");
     expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h3F, "CAPTURE_ARM reads 0 after the capture");
     expect_register(REG_STATUS, (32'h1 << STATUS_SEARCH_BUSY) | (32'h1 << STATUS_LOCKED),
                     (32'h1 << STATUS_SEARCH_BUSY) | (32'h1 << STATUS_LOCKED) | (32'h1 << STATUS_SEARCH_PENDING),
@@ -1010,7 +1053,7 @@ module polcalock_tb;
       compare_capture(row);
 
     // Search figures, rows and trace
-    finish_search("search of half-frame 0", cycles);
+    finish_search("search of half-frame 0", cycles, mark_rise(2));
     $display("FIGURE search_cycles %0d", cycles);
     expect_register(REG_CELLS, cells_count(0), 32'hF0F, "CELLS after the search");
     for (int row = 0; row < 8; row++)
@@ -1163,7 +1206,7 @@ module polcalock_tb;
     u_monitor.expect_step(next_step);
 
     // Outputs after the stepped mark
-    wait_rise(stepped_mark + 16 * CAPTURE_SAMPLES + 400);
+    wait_rise(stepped_mark + CAPTURE_RISES);
     expect_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_LOOP_ENABLE, 32'h3F, "CAPTURE_ARM reads 0 after the capture at mark 3");
     for (int row = CAPTURE_FIRST_ROW; row < CAPTURE_FIRST_ROW + 16; row++)
       compare_capture(row, int'(step));
@@ -1314,9 +1357,7 @@ module polcalock_tb;
       wait_rise(mark_rise(count + 1) + SCHEDULE_RISES + 30000);
       expect_register(REG_STATUS, 32'h1 << STATUS_SEARCH_BUSY, 32'h1 << STATUS_SEARCH_BUSY, {what, " running"});
       expect_register(REG_SEARCH_COUNT, 32'(count - 1), '1, {what, " running"});
-      for (realtime waited = 0.0; waited < 3.0e6 && irq !== 1'b1; waited += 1000.0)
-        #(1000.0);
-      check(irq === 1'b1, {what, ": no SEARCH_DONE interrupt"});
+      wait_irq(search_deadline(mark_rise(count + 1)), {what, ": no SEARCH_DONE interrupt"});
       read_register(REG_SEARCH_CYCLES, data);
       cycles = int'(data);
       check(cycles >= SEARCH_WORK / lanes && cycles - SEARCH_WORK / lanes <= SEARCH_OVERHEAD,
@@ -1348,8 +1389,7 @@ module polcalock_tb;
     write_register(REG_KALMAN, kalman_setting);
     wait_rise(mark_rise(1) + 8000);
     request_search();
-    wait_rise(mark_rise(2) + SCHEDULE_RISES);
-    finish_search("search of half-frame 0", cycles);
+    finish_search("search of half-frame 0", cycles, mark_rise(2));
     compare_rows(0, 0, 15, "rows after the search of half-frame 0");
 
     // Host traffic in the tracking pass of half-frame 1
@@ -1470,7 +1510,7 @@ module polcalock_tb;
                  23, 64'h0123_4567_89AB_CDEF, "host traffic at the end of the search", end_rise + PROMOTION_RISES);
 
     // Valid half-frame 1, searched
-    finish_search("search of half-frame 1", cycles);
+    finish_search("search of half-frame 1", cycles, mark_rise(3));
     expect_register(REG_HALF_FRAMES, 32'd2, '1, "HALF_FRAMES after the valid half-frame");
     expect_register(REG_BROKEN_FRAMES, 32'd1, '1, "BROKEN_FRAMES after the valid half-frame");
     expect_register(REG_IRQ_STATUS, 32'h0, (32'h1 << IRQ_BROKEN_FRAME) | (32'h1 << IRQ_CELL_LOST),
@@ -1679,7 +1719,7 @@ module polcalock_tb;
     compare_rows(0, 0, 7, "rows kept through the broken half-frame");
 
     // Outputs 0 to 18 after mark 3 still carry the phase the drops left
-    wait_status(STATUS_CAPTURE_DONE, 1'b1, 40, "capture after the receive-path reset");
+    wait_capture(mark_rise(3), "capture after the receive-path reset");
     for (int row = CAPTURE_FIRST_ROW + 16; row < CAPTURE_FIRST_ROW + 32; row++)
       compare_capture(row);
     check(dac_data == 14'd6000 && u_monitor.dac_loads == 1,

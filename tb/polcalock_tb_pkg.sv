@@ -119,11 +119,17 @@ package polcalock_tb_pkg;
   string       first_error = "";
   int unsigned check_count = 0;
 
+  // The first failure ends the run, so that a failing run costs no more
+  // than the time to its first wrong output.
   function automatic void fail(input string text);
-    if (error_count == 0)
-      first_error = text;
     error_count++;
     $display("[%t] CHECK FAILED %s", $realtime, text);
+    if (error_count == 1) begin
+      first_error = text;
+      $display("checks: %0d, failed: %0d", check_count, error_count);
+      $display("BENCH FAIL %s", first_error);
+      $finish;
+    end
   endfunction
 
   function automatic void check(input bit condition, input string text);
