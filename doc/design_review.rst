@@ -173,41 +173,66 @@ R13    minor     "The cycle of the clearing write" of  The interface defines it 
                  a 56-clock SPI write was undefined,   edge at which the write takes     clear landed on the event's
                  so a clear against an event could     effect, with the outcome of a     edge leaves the bit and
                  not be checked from the text.         change one and two edges before.  ``irq`` set
-R14    none      ``LOCKED`` toggling on consecutive    The interface says the bit        ``make eco-equivalence`` and
-                 edges: each change is an event and    records one or more changes.      sign-off ``equiv``: bit 7's
-                 the bit stays set. Count and                                            next state equals the RTL's.
-                 direction are lost.                                                     No bench test toggles LOCKED
-                                                                                         on consecutive edges.
+R14    none      ``LOCKED`` toggling on consecutive    The interface says the bit        bench ``test=lock_reset``: a
+                 edges: each change is an event and    records one or more changes.      host write makes ``LOCKED``
+                 the bit stays set. Count and                                            fall and rise a few cycles
+                 direction are lost.                                                     apart; bit 7 set, ``irq``
+                                                                                         rose once, ``LOCKED`` 1.
+                                                                                         Changes on consecutive edges
+                                                                                         are not simulated: the slot
+                                                                                         reads lie three cycles apart,
+                                                                                         and an ``ENGINE_RESET`` write
+                                                                                         one edge after a rise needs
+                                                                                         the edge-exact placement of
+                                                                                         ``test=lock_change``'s clears.
+                                                                                         ``make eco-equivalence`` and
+                                                                                         sign-off ``equiv`` prove bit
+                                                                                         7's next state.
 R15    moderate  A handler that reads ``LOCKED``       The interface gives the order:    bench ``test=lock_change``
                  before clearing the bit can lose a    clear bit 7, then read
                  fall in between.                      ``STATUS``.
-R16    moderate  ``LOCKED``'s update points were not   Specification 9.1 names the       none: no test provokes the
-                 given. A host write to the tracked    register and its update points,   pulse
-                 rows can pulse it for a few cycles    pulse included.
-                 and raise two interrupts.
+R16    moderate  ``LOCKED``'s update points were not   Specification 9.1 names the       bench ``test=lock_reset``:
+                 given. A host write to the tracked    register and its update points,   cells moved from slots 0 to 2
+                 rows can pulse it for a few cycles    pulse included.                   into 5 to 7 while a search
+                 and raise two interrupts.                                               runs, so the read after it
+                                                                                         pulses ``LOCKED``. Bit 7 set,
+                                                                                         ``irq`` rose once and stayed
+                                                                                         high, ``LOCKED`` 1
 R17    none      Chip reset in mid-traffic clears the  Specification 9.1 lists the new   bench ``test=lock_reset``
                  three new registers, and the engine   registers under ``rst_n``.        (``rst_n`` during a write);
                  stays in reset afterwards, so no                                        ``make eco-scan-sim``'s
                  event. ``locked_q`` on the engine                                       four-state reset of the ECO
                  reset would hide R19's fall.                                            netlist
-R18    minor     A transfer already running when       The interface states that no      bench ``test=lock_reset``:
-                 ``rst_n`` rises is counted from its   SPI write reaches the core        first transfer 20 ns after
-                 middle, and no SPI access can reach   earlier than 56 ``spi_sclk``      ``rst_n`` rises
-                 the first cycle after reset.          periods after the release.
+R18    minor     A transfer already running when       The interface states that no      bench ``test=lock_reset``: a
+                 ``rst_n`` rises is counted from its   SPI write reaches the core        read 20 ns after ``rst_n``
+                 middle, and no SPI access can reach   earlier than 56 ``spi_sclk``      rises; ``test=reset_chip``
+                 the first cycle after reset.          periods after the release.        (``first_write_after_rst_n``):
+                                                                                         a write cut by the release
+                                                                                         changes nothing, and a write
+                                                                                         20 ns after it takes effect
 R19    serious   The engine reset clears ``LOCKED``    The register file takes           bench ``test=lock_reset``
                  through asynchronous clears, which    ``LOCKED`` AND NOT                (engine reset while locked);
                  static timing does not time. The      ``CTRL.ENGINE_RESET``, a timed    ``make eco-equivalence``
                  fall can reach the setup window of    path: the bit sets at E+1.        proves the mask in the ECO
-                 E+1, and ``locked_q`` and the status                                    netlist. The race itself is
-                 bit can disagree and lose the event.                                    not simulated.
+                 E+1, and ``locked_q`` and the status                                    netlist. The race needs path
+                 bit can disagree and lose the event.                                    delays, and RTL and gate
+                                                                                         simulation here have none, so
+                                                                                         no simulation can show it.
 R20    moderate  At engine-reset release ``LOCKED``    Specification 9.1: ``LOCKED``     bench ``test=lock_reset``: bit
                  must stay 0 until the first valid     stays 0 until lock is gained      set and ``LOCKED`` 0 after the
                  schedule, although the rows keep      again.                            release
                  valid cells.
 R21    moderate  A held receive-path reset, or a       Specification 9.1 states that     bench ``test=lock_reset``:
                  stopped sample stream, leaves         ``LOCKED`` holds until the        ``LOCKED`` 1 and no event
-                 ``LOCKED`` at 1 and raises nothing.   engine judges the broken          during the reset. The fall
-                                                       half-frame.                       after release is not observed.
+                 ``LOCKED`` at 1 and raises nothing.   engine judges the broken          during the reset; bench
+                                                       half-frame.                       ``test=reset_rx`` (release
+                                                                                         1.2): bit 7 cleared after the
+                                                                                         release and set again with
+                                                                                         ``BROKEN_FRAME`` when the
+                                                                                         judgment drops ``LOCKED``
+                                                                                         (``expect_lock_change_fall``).
+                                                                                         A stopped stream while locked
+                                                                                         is not run.
 R22    none      SPI reset and aborted writes leave    --                                bench ``test=spi_abort`` of
                  the bit alone.                                                          release 1.1
 R23    minor     ``IRQ_ENABLE[7]`` shares its group's  The gate's enable, a write of     ``make eco-equivalence`` and
@@ -229,13 +254,62 @@ R27    minor     ``response_rdata_q[7]`` and the new   The held-data crossings n
                  crossings' schemes.                   included.
 R28    minor     An ECO that moves placed cells near   No start cell moves.              sign-off ``frozen`` with
                  the macro pins changes their timing.                                    ``placement`` kept
-R29    moderate  The identification write raises       The interface advises the probe   none: advice to software
-                 ``irq`` if bit 7 is already set.      while ``ENGINE_RESET`` = 1.
-R30    moderate  Release 1.1 software that writes      The interface says unused bits    none: a rule for software
-                 ones to ``IRQ_ENABLE`` enables        must be written 0.
-                 LOCK_CHANGE and never clears it.
+R29    moderate  The identification write raises       The interface advises the probe   none: advice to software. The
+                 ``irq`` if bit 7 is already set.      while ``ENGINE_RESET`` = 1.       chip's side, ``irq`` rising
+                                                                                         when ``IRQ_ENABLE[7]`` is
+                                                                                         written 1 while the bit is
+                                                                                         set, is in bench
+                                                                                         ``test=lock_change``
+R30    moderate  Release 1.1 software that writes      The interface says unused bits    none: a rule for software.
+                 ones to ``IRQ_ENABLE`` enables        must be written 0.                The chip's side, ones written
+                 LOCK_CHANGE and never clears it.                                        to ``IRQ_ENABLE`` read back
+                                                                                         as 0xFF, is in
+                                                                                         ``test=lock_change``
 R31    minor     Gate, flip-flop and fill figures of   The ECO report gives its cell     the ECO stage report;
                  release 1.1 no longer hold after the  and chain figures; release 1.1's  ``make eco-gate-duty`` writes
                  ECO.                                  stay those of its database.       ``doc/clock_gates.rst`` for
                                                                                          1.2
 =====  ========  ====================================  ================================  ==============================
+
+6. Reset rule
+=============
+
+Every reset is tested alone, in mid-traffic, and with the earliest access
+that the interface allows to each port behind it once it ends. For the
+receive path that access is the first sample after the release, which must
+be stored or counted as dropped. For SPI it is the first transfer after
+``spi_cs_n`` falls again, and for the core registers and windows the first
+SPI transfer after the release of ``rst_n`` or the engine reset. The
+following table names the run and, where a task of the section "Reset rule"
+of ``tb/polcalock_tb.sv`` makes the check, that task. All runs except
+``lock_reset`` belong to both releases.
+
+==================  ======================  ======================  ====================================
+Reset               Alone                   In mid-traffic          First access after it
+==================  ======================  ======================  ====================================
+``rst_n``           ``reset_chip``: every   ``reset_chip``:         ``reset_chip``: ``ID`` read 20 ns
+                    register at its reset   ``rst_n`` during a      after the release, then every
+                    value, soft resets      write with samples      register back to back;
+                    released before         streaming;              ``first_write_after_rst_n`` (a
+                                            ``lock_reset`` with     write across the release is
+                                            LOCK_CHANGE set and     dropped, a write 20 ns after it is
+                                            enabled                 taken)
+Receive path        ``reset_rx``: only      ``reset_rx``: asserted  ``reset_engine``:
+(``RX_RESET``)      ``RX_RESET`` written,   in the tracking         ``release_rx_before_mark``
+                    outputs and DAC word    passes while samples    (release 32 rises before mark 3,
+                    unchanged               stream and SPI reads    whose half-frame is then stored
+                                            run back to back;       whole, valid and tracked as
+                                            ``SAMPLE_DROPS``        half-frame 0)
+                                            counts the samples
+Engine reset        ``reset_engine``:       ``reset_engine``:       ``reset_engine``: windows and
+(``ENGINE_RESET``)  only ``ENGINE_RESET``   asserted in the         engine registers read back to
+                    written, outputs and    tracking passes;        back from the release;
+                    DAC word unchanged      accesses in it answer   ``spi_abort``:
+                                            RESET, writes dropped   ``first_write_after_engine_release``
+                                                                    (a window write in reset dropped,
+                                                                    the first write after it taken)
+SPI reset           ``spi_abort``: writes   ``spi_abort``: reads    ``spi_abort``:
+(``spi_cs_n``)      cut at 1 to 55 clocks   cut in the data,        ``first_transfers_after_spi_reset``
+                    change nothing          turnaround and status   (a write and a read 50 ns after
+                                            fields                  cut ones)
+==================  ======================  ======================  ====================================

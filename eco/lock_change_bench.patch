@@ -1,6 +1,6 @@
 --- a/tb/polcalock_tb.sv
 +++ b/tb/polcalock_tb.sv
-@@ -724,9 +724,9 @@
+@@ -725,9 +725,9 @@
      check_read_back('{32'h0, 32'h1234, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET, 32'h0, 32'h0},
                      '{32'hFFFF_FFDC, 32'h5A5A_C3A5, 32'hC3C3_2A5A, 32'hF0F0_D234, 32'hF3F5_EAF1,
                        32'hFFFF_FFFF, 32'hFFFF_F9A7, 32'hFFFF_FFAA, 32'hFFFF_FF9D},
@@ -12,7 +12,7 @@
                      '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
                        32'h0, 32'h0},
                      '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
-@@ -1838,11 +1838,22 @@
+@@ -1964,11 +1964,22 @@
    // Runs of later releases
    // ========================================================================
    // The bench patch of each later release replaces these two.
@@ -22,7 +22,7 @@
 -    return 0;
 +    case (name)
 +      "lock_change": return 22;
-+      "lock_reset":  return 12;
++      "lock_reset":  return 15;
 +      default:       return 0;
 +    endcase
    endfunction

@@ -39,6 +39,8 @@
   // IRQ_STATUS bits that the receive path's drops may set
   localparam logic [31:0] DROP_MASK = ~((32'h1 << IRQ_SAMPLE_DROP) | (32'h1 << IRQ_BROKEN_FRAME));
 
+  initial lock_change_bit = LOCK_CHANGE;
+
   // A write whose last data clock rises at a given time. The transfer waits
   // with spi_sclk low before that clock, which follows the release by the
   // host's 1 ns MISO setup.
@@ -213,29 +215,67 @@
   endtask
 
   // ------------------------------------------------------------------------
-  // LOCK_CHANGE across each reset alone
+  // LOCK_CHANGE across each reset alone, and a pulse of LOCKED
   // ------------------------------------------------------------------------
-  // Lock is gained with IRQ_ENABLE[7] = 0. A receive-path reset leaves it,
-  // an engine reset drops it, and rst_n clears both bits. The transfers
-  // after each reset run back to back from its release.
+  // Lock is gained with IRQ_ENABLE[7] = 0 in the schedule of half-frame 0,
+  // which also runs a search. While it runs, the host moves the three cells
+  // from slots 0 to 2 into slots 5 to 7. The rows are read again after the
+  // search, so LOCKED falls at slot 2 and rises at slot 5, and each change
+  // is an event. A receive-path reset then leaves the lock, an engine reset
+  // drops it, and rst_n clears both bits. The transfers after each reset run
+  // back to back from its release.
+  localparam logic [31:0] SEARCH_DONE_BIT = 32'h1 << IRQ_SEARCH_DONE;
+
   task automatic test_lock_reset();
-    int rises;
+    logic [63:0] tracked [3];
+    longint      search_end;
+    logic [31:0] cells;
+    int          rises;
     start_tracking(CTRL_TRACK_ENABLE, 32'h1 << IRQ_BIST_REFUSED);
+    wait_rise(mark_rise(1) + 8000);
+    request_search();
 
     // Lock gained, irq stays low
     wait_rise(mark_rise(2) + SCHEDULE_RISES + 1500);
-    expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT, "locked on the workload cells");
+    expect_register(REG_STATUS, LOCKED_BIT | (32'h1 << STATUS_SEARCH_BUSY), LOCKED_BIT | (32'h1 << STATUS_SEARCH_BUSY),
+                    "locked on the workload cells, search running");
     expect_register(REG_IRQ_STATUS, LOCK_CHANGE, '1, "LOCK_CHANGE after lock gained with it disabled");
     check(irq === 1'b0 && irq_rises == 0, "irq rose at lock gained with IRQ_ENABLE[7] = 0");
     write_register(REG_IRQ_STATUS, LOCK_CHANGE);
     expect_register(REG_IRQ_STATUS, 32'h0, '1, "LOCK_CHANGE cleared while locked");
+
+    // Host write to the tracked rows: LOCKED pulses low in the read after the search
+    write_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED));
+    for (int row = 0; row < 3; row++)
+      read_row(row, tracked[row]);
+    for (int row = 0; row < 3; row++) begin
+      write_row(row, 64'h0);
+      write_row(row + 5, tracked[row]);
+    end
+    expect_register(REG_STATUS, LOCKED_BIT | (32'h1 << STATUS_SEARCH_BUSY), LOCKED_BIT | (32'h1 << STATUS_SEARCH_BUSY),
+                    "cells moved while the search runs");
+    check(irq === 1'b0 && irq_rises == 0, "irq rose before the rows were read again");
+    search_end = mark_rise(2) + SCHEDULE_RISES + longint'(real'(SEARCH_WORK / lanes) * CORE_PERIOD / RX_PERIOD);
+    wait_rise(search_end + 1500);
+    expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT | (32'h1 << STATUS_SEARCH_BUSY),
+                    "locked after the pulse, search done");
+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE | SEARCH_DONE_BIT, '1, "LOCK_CHANGE after a pulse of LOCKED");
+    check(irq === 1'b1 && irq_rises == 1 && irq_falls == 0,
+          $sformatf("irq rose %0d and fell %0d times at a pulse of LOCKED, expected one rise", irq_rises, irq_falls));
+    for (int row = 0; row < 3; row++)
+      check(tracked[row][16], $sformatf("row %0d held no tracked cell before the move", row));
+    read_register(REG_CELLS, cells);
+    check(cells[3:0] >= 4'd3, $sformatf("CELLS reads 0x%08h after the cells moved, expected 3 tracked or more", cells));
+    write_register(REG_IRQ_STATUS, LOCK_CHANGE | SEARCH_DONE_BIT);
+    check(irq === 1'b0, "irq still high after LOCK_CHANGE was cleared");
+    rises = irq_rises;
 
     // Receive-path reset alone
     write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_RX_RESET);
     u_spi.back_to_back = 1'b1;
     expect_register(REG_STATUS, LOCKED_BIT | 32'h2, LOCKED_BIT | 32'h3, "locked with the receive path in reset");
     expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "IRQ_STATUS in receive-path reset");
-    expect_register(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST_REFUSED, '1, "IRQ_ENABLE in receive-path reset");
+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED), '1, "IRQ_ENABLE in receive-path reset");
     write_register(REG_CTRL, CTRL_TRACK_ENABLE);
     expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "first transfer after the receive-path reset");
     write_register(REG_IRQ_ENABLE, LOCK_CHANGE | (32'h1 << IRQ_BIST_REFUSED));
@@ -243,7 +283,7 @@
                     "IRQ_ENABLE written after the receive-path reset");
     u_spi.back_to_back = 1'b0;
     expect_register(REG_STATUS, LOCKED_BIT, LOCKED_BIT | 32'h3, "locked after the receive-path reset");
-    check(irq === 1'b0 && irq_rises == 0, "irq rose in a receive-path reset while locked");
+    check(irq === 1'b0 && irq_rises == rises, "irq rose in a receive-path reset while locked");
 
     // Engine reset alone, while locked
     write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_ENGINE_RESET);
@@ -257,8 +297,8 @@
     expect_register(REG_IRQ_ENABLE, LOCK_CHANGE, '1, "IRQ_ENABLE written after the engine reset");
     u_spi.back_to_back = 1'b0;
     expect_register(REG_STATUS, 32'h0, LOCKED_BIT | 32'h3, "not locked after the engine release");
-    check(irq === 1'b1 && irq_rises == 1, $sformatf("irq rose %0d times at the engine reset, expected once",
-                                                    irq_rises));
+    check(irq === 1'b1 && irq_rises == rises + 1,
+          $sformatf("irq rose %0d times at the engine reset, expected once", irq_rises - rises));
 
     // rst_n in the middle of a write, with LOCK_CHANGE set and enabled
     fork

@@ -671,6 +671,7 @@ module polcalock_tb;
     expect_row(17, 64'h0, '1, "row 17 after rst_n");
     expect_register(REG_HALF_FRAMES, 32'h0, '1, "HALF_FRAMES after rst_n");
     check(dac_data == 14'd8192, $sformatf("dac_data %0d after rst_n and engine release, not 8192", dac_data));
+    first_write_after_rst_n();
   endtask
 
   // ------------------------------------------------------------------------
@@ -755,6 +756,8 @@ module polcalock_tb;
                       32'h0, 32'h0},
                     "reset value");
     expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after the read-back");
+    first_transfers_after_spi_reset();
+    first_write_after_engine_release();
   endtask
 
   // Each register is written alone and then all nine are read, so that a
@@ -1700,6 +1703,7 @@ module polcalock_tb;
     expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, (32'h1 << STATUS_LOCKED) | 32'h3,
                     "locked with the receive path released");
     check(irq === 1'b1, "irq low with SAMPLE_DROP enabled and set");
+    clear_lock_change_while_locked("receive path released while locked");
 
     // Half-frame 0 was tracked as if nothing happened
     compare_kalman(0, "filter across a receive-path reset");
@@ -1711,6 +1715,7 @@ module polcalock_tb;
     expect_register(REG_BROKEN_FRAMES, 32'd1, '1, "BROKEN_FRAMES after the broken half-frame");
     expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_BROKEN_FRAME, 32'h1 << IRQ_BROKEN_FRAME, "IRQ.BROKEN_FRAME");
     expect_register(REG_STATUS, 32'h0, 32'h1 << STATUS_LOCKED, "not locked after a broken half-frame");
+    expect_lock_change_fall("broken half-frame after the receive-path reset");
     expect_register(REG_PHASE, predicted_phase(expected_kalman[0][31:0], expected_kalman[1][31:0]), '1,
                     "PHASE predicted over the broken half-frame");
     expect_register(REG_FREQUENCY, expected_kalman[1][31:0], '1, "FREQUENCY kept over the broken half-frame");
@@ -1828,6 +1833,7 @@ module polcalock_tb;
     check(dac_data == 14'd5300 && u_monitor.dac_loads == loads,
           $sformatf("dac_data %0d after %0d loads across both resets, expected 5300 after %0d",
                     dac_data, u_monitor.dac_loads, loads));
+    release_rx_before_mark(mark_rise(3), CTRL_TRACK_ENABLE);
 
     // The engine restarts on mark 3, and half-frame 2 is tracked again
     wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
@@ -1873,6 +1879,126 @@ module polcalock_tb;
     d = (a - b + 9600) % 9600;
     return (d > 4800) ? 9600 - d : d;
   endfunction
+
+  // ========================================================================
+  // Reset rule
+  // ========================================================================
+  // Each reset alone, in mid-traffic, and the earliest access after it ends.
+  // A release with the LOCK_CHANGE interrupt sets its bit here at time 0.
+  logic [31:0] lock_change_bit = 32'h0;
+
+  // ------------------------------------------------------------------------
+  // rst_n: a write across the release, then the first write after it
+  // ------------------------------------------------------------------------
+  // Chip select falls while rst_n is low, and rst_n rises between clocks 20
+  // and 21, so the SPI logic sees 36 clocks of the write and must drop it.
+  // The first transfer 20 ns after the next release is a write, which must
+  // take effect.
+  task automatic first_write_after_rst_n();
+    logic [71:0] received;
+    rst_n = 1'b0;
+    u_rx.relearn();
+    #(300.0);
+    fork
+      u_spi.transfer({COMMAND_WRITE, REG_THRESHOLD, 32'h0000_0555, 16'h0}, 56, received);
+      begin
+        #(2025.0);
+        rst_n = 1'b1;
+      end
+    join
+    check(received === '0, "spi_miso moved in a write cut by the release of rst_n");
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, '1, "THRESHOLD after a write across the release of rst_n");
+
+    rst_n = 1'b0;
+    u_rx.relearn();
+    #(300.0);
+    rst_n = 1'b1;
+    #(20.0);
+    u_spi.back_to_back = 1'b1;
+    write_register(REG_THRESHOLD, 32'h0000_0777);
+    expect_register(REG_THRESHOLD, 32'h0000_0777, '1, "THRESHOLD written in the first transfer after rst_n");
+    expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after the first write after rst_n");
+    u_spi.back_to_back = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // SPI reset: the first transfer after a cut one
+  // ------------------------------------------------------------------------
+  // Chip select is high for half a clock period between the transfers.
+  task automatic first_transfers_after_spi_reset();
+    logic [71:0] received;
+    logic [31:0] data;
+    logic [7:0]  status;
+    u_spi.back_to_back = 1'b1;
+    u_spi.transfer({COMMAND_WRITE, REG_THRESHOLD, 32'h0000_0999, 16'h0}, 40, received);
+    write_register(REG_THRESHOLD, 32'h0000_0ABC);
+    u_spi.transfer({COMMAND_READ, REG_THRESHOLD, 48'h0}, 40, received);
+    u_spi.read(REG_THRESHOLD, data, status);
+    u_spi.back_to_back = 1'b0;
+    check(status == SPI_OK && data == 32'h0000_0ABC,
+          $sformatf("first read after a cut read returns 0x%08h with status 0x%02h, expected 0x00000ABC", data,
+                    status));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Engine reset: a window write in it, then the first write after it
+  // ------------------------------------------------------------------------
+  // The low half written in reset is dropped, so the row takes the halves
+  // written from the first transfer after the release.
+  task automatic first_write_after_engine_release();
+    logic [31:0] drops;
+    read_register(REG_SPI_DROPS, drops);
+    write_register(REG_CTRL, CTRL_ENGINE_RESET);
+    u_spi.back_to_back = 1'b1;
+    write_register(STATE_WINDOW + 16'd48, 32'h0BAD_0BAD);
+    write_register(REG_CTRL, 32'h0);
+    write_register(STATE_WINDOW + 16'd48, 32'h2468_1357);
+    write_register(STATE_WINDOW + 16'd49, 32'h9BDF_ACE0);
+    u_spi.back_to_back = 1'b0;
+    expect_row(24, 64'h9BDF_ACE0_2468_1357, '1, "row written in the first transfers after engine release");
+    expect_register(REG_SPI_DROPS, drops + 32'd1, '1, "SPI_DROPS after a window write in engine reset");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Receive-path reset: the first samples after the release
+  // ------------------------------------------------------------------------
+  // The reset lasts 400 rises and its release ends 32 rises (1 us) ahead of
+  // a mark, so the mark sample is among the first samples that the receive
+  // path can take. Samples in the reset are dropped and counted. The caller
+  // checks at the schedule after the next mark that the half-frame opened
+  // by this mark was stored whole and judged valid.
+  localparam longint RX_RESET_RISES     = 400;
+  localparam longint RELEASE_LEAD_RISES = 32;
+
+  task automatic release_rx_before_mark(input longint mark, input logic [31:0] control);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint      dropped;
+    read_register(REG_SAMPLE_DROPS, drops_before);
+    write_at(mark - RELEASE_LEAD_RISES - RX_RESET_RISES, REG_CTRL, control | CTRL_RX_RESET);
+    write_at(mark - RELEASE_LEAD_RISES, REG_CTRL, control);
+    read_register(REG_SAMPLE_DROPS, drops_after);
+    expect_register(REG_STATUS, 32'h0, 32'h3, "receive path released ahead of the mark");
+    dropped = longint'(drops_after[15:0]) - longint'(drops_before[15:0]);
+    check(dropped >= RX_RESET_RISES - 16 && dropped <= RX_RESET_RISES + 16,
+          $sformatf("SAMPLE_DROPS rose by %0d for a receive-path reset of %0d samples", dropped, RX_RESET_RISES));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Receive-path reset while locked: the fall at the broken half-frame
+  // ------------------------------------------------------------------------
+  // LOCKED holds through the reset, so a clear after the release leaves
+  // LOCK_CHANGE clear. The engine's judgment of the broken half-frame then
+  // drops LOCKED and sets the bit.
+  task automatic clear_lock_change_while_locked(input string what);
+    write_register(REG_IRQ_STATUS, lock_change_bit);
+    expect_register(REG_IRQ_STATUS, 32'h0, lock_change_bit, {what, ": LOCK_CHANGE cleared"});
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED, {what, ": still locked"});
+  endtask
+
+  task automatic expect_lock_change_fall(input string what);
+    expect_register(REG_IRQ_STATUS, lock_change_bit, lock_change_bit, {what, ": LOCK_CHANGE set by the fall"});
+  endtask
 
   // ========================================================================
   // Runs of later releases
