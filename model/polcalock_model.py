@@ -186,6 +186,22 @@ class Decimator:
         self.mark_pending = False
         return values[0], values[1], carried
 
+def decimate_from_reset(raw_i, raw_q, outputs):
+    """First decimator outputs after an engine reset with no sample until a mark.
+
+    The delay lines start from zeros and raw index 0, the mark sample, is
+    the first input. Output n is the one produced after raw sample 16n + 15.
+    """
+    decimator = Decimator()
+    result_i = []
+    result_q = []
+    for n in range(RAW_PER_SAMPLE * outputs):
+        result = decimator.push(int(raw_i[n]), int(raw_q[n]), n == 0)
+        if result is not None:
+            result_i.append(result[0])
+            result_q.append(result[1])
+    return result_i, result_q
+
 # --------------------------------------------------------------------------
 # AGC
 # --------------------------------------------------------------------------

@@ -114,6 +114,19 @@ def test_mark_restarts_phase():
     second = outputs[marks[1]:marks[1] + 40]
     assert [o[0] for o in second] == [int(v) for v in dec_i[:40]]
 
+
+def test_start_from_reset_settles():
+    rng = np.random.default_rng(9)
+    raw_i = rng.integers(-128, 128, 16 * 80)
+    raw_q = rng.integers(-128, 128, 16 * 80)
+    dec_i, dec_q = model.decimate_periodic(raw_i, raw_q)
+    reset_i, reset_q = model.decimate_from_reset(raw_i, raw_q, 40)
+    assert len(reset_i) == 40
+    different = [n for n in range(40) if reset_i[n] != dec_i[n] or reset_q[n] != dec_q[n]]
+    assert different and max(different) <= 18
+    zero_i, zero_q = model.decimate_from_reset(np.zeros(640, dtype=np.int64), np.zeros(640, dtype=np.int64), 40)
+    assert zero_i == [0] * 40 and zero_q == [0] * 40
+
 # --------------------------------------------------------------------------
 # AGC
 # --------------------------------------------------------------------------
