@@ -265,19 +265,26 @@ bist-sim: $(SIM_NETLIST)
 # ==========================================================================
 
 # The bench's workload run on the routed netlist, dumped for the IR report
-# over a window that opens a set time after the engine's search starts. The
-# run ends with the window, and the dump is compressed.
-# The window closes long before the workload's end, so this run never
-# prints BENCH PASS. It fails on any CHECK FAILED line up to then instead.
+# over a window that opens a set time after the engine's search starts.
+# The dump stops when the window closes and the run goes on to the bench's
+# verdict, so it passes only as every bench run does, and its log must end
+# with BENCH PASS. Poppy writes every signal as x where the dump stops, so
+# the file is cut there before it is compressed.
 ACTIVITY_DIR       := $(BUILD)/activity
 ACTIVITY_VCD       := $(ACTIVITY_DIR)/workload.vcd.gz
 ACTIVITY_LOG       := $(ACTIVITY_DIR)/workload.log
 ACTIVITY_NETLIST   ?= $(ECO_DIR)/layout/final.v
 ACTIVITY_SCOPE     := $(BENCH_TOP)/dut
+ACTIVITY_TEST      ?= workload
 ACTIVITY_DELAY_NS  ?= 100000
 ACTIVITY_LENGTH_NS ?= 200000
 
-.PHONY: activity
+# The log's last line before the runtime must be BENCH PASS, with no
+# failed check anywhere.
+ACTIVITY_RESULT = test "$$(grep -v "^runtime " $(ACTIVITY_LOG) | tail -1 | cut -c1-10)" = "BENCH PASS" \
+                  && grep -q "^ACTIVITY PASS" $(ACTIVITY_LOG) && ! grep -q "^BENCH FAIL\|CHECK FAILED" $(ACTIVITY_LOG)
+
+.PHONY: activity activity-fault
 activity: $(ACTIVITY_VCD)
 
 $(ACTIVITY_VCD): SIM_NETLIST = $(ACTIVITY_NETLIST)
@@ -286,16 +293,34 @@ $(ACTIVITY_VCD): tests/activity/activity_dump.sv $(ACTIVITY_NETLIST) $(GATE_SIM_
 	@mkdir -p $(@D)
 	@echo "netlist $(SIM_NETLIST)"
 	@start=$$(date +%s); \
-	$(GATE_SIM) -I tb $(GATE_SIM_BENCH) tests/activity/activity_dump.sv --top $(BENCH_TOP) --top activity_dump \
-		+test=workload +activity_file=$(@:.gz=) \
-		+activity_delay_ns=$(ACTIVITY_DELAY_NS) +activity_length_ns=$(ACTIVITY_LENGTH_NS) \
-		> $(ACTIVITY_LOG) 2>&1; status=$$?; \
+	{ $(GATE_SIM) -I tb $(GATE_SIM_BENCH) tests/activity/activity_dump.sv --top $(BENCH_TOP) --top activity_dump \
+		+test=$(ACTIVITY_TEST) +activity_file=$(@:.gz=) \
+		+activity_delay_ns=$(ACTIVITY_DELAY_NS) +activity_length_ns=$(ACTIVITY_LENGTH_NS) 2>&1; \
+		echo "simulator exit $$?"; } | $(BENCH_RESULT) > $(ACTIVITY_LOG); status=$$?; \
 	echo "runtime $$(( $$(date +%s) - start )) s" >> $(ACTIVITY_LOG); \
-	grep -h "^ACTIVITY \|CHECK FAILED\|^runtime" $(ACTIVITY_LOG); \
-	test $$status -eq 0 && grep -q "^ACTIVITY PASS" $(ACTIVITY_LOG) && ! grep -q "CHECK FAILED" $(ACTIVITY_LOG) \
-		|| { tail -20 $(ACTIVITY_LOG); exit 1; }
-	@gzip -1 -f $(@:.gz=)
+	grep -h "^ACTIVITY \|CHECK FAILED\|^BENCH \|^SIM FAIL\|^runtime" $(ACTIVITY_LOG) | cut -c1-160; \
+	test $$status -eq 0 && $(ACTIVITY_RESULT) || { echo "ACTIVITY FAIL the run did not end with BENCH PASS"; exit 1; }
+	@rm -f $@.uncut
+	@{ awk '/^\$$dumpoff$$/ { cut = 1; exit } { print } END { exit !cut }' $(@:.gz=) || touch $@.uncut; } \
+		| gzip -1 > $@.part
+	@! test -e $@.uncut || { echo "ACTIVITY FAIL no end of the dump in $(@:.gz=)"; exit 1; }
+	@rm $(@:.gz=)
+	@mv $@.part $@
 	@echo "activity: $$(( $$(stat -c %s $@) / 1000000 )) MB in $@"
+
+# An unknown test name makes the bench fail at once with BENCH FAIL while
+# Poppy exits 0, and the activity run must fail on it.
+ACTIVITY_FAULT_DIR := $(BUILD)/activity_fault
+
+activity-fault: $(ACTIVITY_NETLIST)
+	rm -rf $(ACTIVITY_FAULT_DIR)
+	@if $(MAKE) --no-print-directory activity ACTIVITY_DIR=$(ACTIVITY_FAULT_DIR) ACTIVITY_TEST=no_such_test \
+		> $(ACTIVITY_FAULT_DIR).log 2>&1; then \
+		tail -5 $(ACTIVITY_FAULT_DIR).log; echo "the activity run passed a failing bench"; exit 1; fi
+	grep "^BENCH FAIL unknown test no_such_test" $(ACTIVITY_FAULT_DIR).log
+	grep "^SIM FAIL the bench did not pass" $(ACTIVITY_FAULT_DIR).log
+	grep "^ACTIVITY FAIL the run did not end with BENCH PASS" $(ACTIVITY_FAULT_DIR).log
+	test ! -e $(ACTIVITY_FAULT_DIR)/workload.vcd.gz
 
 # ==========================================================================
 # Layout
@@ -353,8 +378,10 @@ eco-equivalence: $(ECO_SYNTH_NETLIST) $(ECO_EQ_NETLIST)
 
 # The ECO stage without the clear of IRQ_STATUS[7], run in a scratch
 # folder, must not pass: eqcheck ends with a difference (exit 1) or without
-# a proof (exit 2). Its verdict need not name the register, since without
-# a partner for every register it finds no relation between them at all.
+# a proof (exit 2). Without a reset or a partner for every register it finds
+# no relation between the registers and ends INCONCLUSIVE, but its report
+# still lists the points that differ under its pairing by name or
+# behaviour. The data of irq_status_q[7] must be among them.
 ECO_FAULT_LAYOUT      = $(ECO_DIR)/layout_no_clear
 EQCHECK_ECO_FAULT_DIR = $(realpath $(BUILD))/eqcheck_eco_fault
 
@@ -367,4 +394,6 @@ eco-equivalence-fault: $(ECO_SYNTH_NETLIST)
 	@cd $(EQCHECK_ECO_FAULT_DIR) && if $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; then \
 		tail -3 eqcheck.out; echo "equivalence passed an ECO without the clear of IRQ_STATUS[7]"; exit 1; fi
 	grep -q "Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)" $(EQCHECK_ECO_FAULT_DIR)/eqcheck.out
-	grep -m 1 "Verdict: " $(EQCHECK_ECO_FAULT_DIR)/eqcheck.out | cut -c1-200
+	python3 tools/eqcheck_verdict.py $(EQCHECK_ECO_FAULT_DIR)/report.json \
+		--expect '^u_core\.u_register_file\.irq_status_q\[7\]\S*:data$$' | tee $(EQCHECK_ECO_FAULT_DIR)/verdict.txt
+	grep -q "^EQUIVALENCE FAULT FOUND: .*irq_status_q\[7\]" $(EQCHECK_ECO_FAULT_DIR)/verdict.txt
