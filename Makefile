@@ -320,10 +320,16 @@ early: $(PLACED).odb
 equivalence-placed: $(PLACED).odb
 	$(MAKE) equivalence-scan NETLIST=$(PLACED).v
 
+# The activity run's hold on the bench verdict, on the netlist that CI has.
+# The planted bench failure ends the run at once, so any netlist serves.
+.PHONY: activity-fault-placed
+activity-fault-placed: $(PLACED).odb
+	@$(MAKE) --no-print-directory activity-fault ACTIVITY_NETLIST=$(PLACED).v
+
 # The mutant run takes longest, so it comes last, after every quicker check.
 ci: model-test dplace check-placed check-placed-fault check-floorplan check-floorplan-fault \
     check-pads-fault bist-report-fault early equivalence-placed latency-check latency-fault sim-fault \
-    gate-duty-fault eco-apply-fault signoff-ci
+    gate-duty-fault clock-gates-check clock-gates-check-fault activity-fault-placed eco-apply-fault signoff-ci
 
 # ==========================================================================
 # GDS, density and full DRC
@@ -660,47 +666,83 @@ latency-fault:
 # Clock gate duties
 # ==========================================================================
 
-# The workload run with a duty monitor bound into every clock_gate, joined
-# with the synthesized netlist's groups into a table. A gate above its
-# bound, below the smallest group or with an unknown enable after reset
-# fails. doc/clock_gates.rst is the table of the released revision,
-# release 1.2, from the patched RTL and bench and their synthesis.
+# The workload run with a duty monitor bound into every clock_gate and a
+# probe on every ungated register, joined with the synthesized netlist into
+# tables. A gate above its bound, below the smallest group or with an
+# unknown enable after reset fails, as does a flip-flop in no row and an
+# ungated register within the bound that no exemption or listed miss names.
+# doc/clock_gates.rst is the table of the released revision, release 1.2,
+# from the patched RTL and bench and their synthesis.
 GATE_DUTY_DIR          := $(BUILD)/gate_duty
 GATE_DUTY_REVISION     := release 1.1
 ECO_GATE_DUTY_DIR      := $(ECO_DIR)/gate_duty
 ECO_GATE_DUTY_REVISION := release 1.2 (release 1.1's RTL and bench with the patches of eco/)
 ECO_BENCH              := $(addprefix $(ECO_SOURCE)/,$(BENCH))
+ECO_GATE_TABLE         := $(ECO_GATE_DUTY_DIR)/clock_gates.rst
 
 # Run and check in folder $(1) with the RTL folder $(2), the bench $(3), the
-# netlist $(4) and the revision $(5), writing the table $(6)
+# netlist $(4) and the revision $(5), writing $(1)/clock_gates.rst as make
+# target $(6) does
 define gate_duty
 	@mkdir -p $(1)
-	@$(MAKE) --no-print-directory sim RTL_DIR=$(2) BENCH="$(3) tests/activity/gate_duty.sv" PLUSARGS=+test=workload \
+	@$(PYTHON) scripts/gate_duty.py --netlist $(4) --probes $(1)/register_duty_probes.sv
+	@$(MAKE) --no-print-directory sim RTL_DIR=$(2) \
+		BENCH="$(3) tests/activity/gate_duty.sv $(1)/register_duty_probes.sv" PLUSARGS=+test=workload \
 		> $(1)/workload.log 2>&1 || { tail -5 $(1)/workload.log; exit 1; }
 	$(PYTHON) scripts/gate_duty.py --run $(1)/workload.log --netlist $(4) --rtl $(2)/*.sv \
-		--revision "$(5)" --generator "make $@" --table $(6) > $(1)/check.log \
-		|| { grep -v "^PASS" $(1)/check.log; exit 1; }
+		--revision "$(5)" --generator "make $(6)" --table $(1)/clock_gates.rst > $(1)/check.log \
+		|| { grep -v "^PASS\|^MISS" $(1)/check.log; exit 1; }
 	@tail -2 $(1)/check.log
 endef
 
-.PHONY: gate-duty eco-gate-duty gate-duty-fault
+.PHONY: gate-duty eco-gate-duty gate-duty-fault clock-gates-check clock-gates-check-fault
 gate-duty: $(SYNTH_NETLIST)
-	$(call gate_duty,$(GATE_DUTY_DIR),rtl,$(BENCH),$(SYNTH_NETLIST),$(GATE_DUTY_REVISION),$(GATE_DUTY_DIR)/clock_gates.rst)
+	$(call gate_duty,$(GATE_DUTY_DIR),rtl,$(BENCH),$(SYNTH_NETLIST),$(GATE_DUTY_REVISION),gate-duty)
 
-eco-gate-duty: $(ECO_SOURCE)/applied $(ECO_SYNTH_NETLIST)
-	$(call gate_duty,$(ECO_GATE_DUTY_DIR),$(ECO_SOURCE)/rtl,$(ECO_BENCH),$(ECO_SYNTH_NETLIST),$(ECO_GATE_DUTY_REVISION),doc/clock_gates.rst)
+$(ECO_GATE_TABLE): $(ECO_SOURCE)/applied $(ECO_SYNTH_NETLIST) FORCE
+	$(call gate_duty,$(ECO_GATE_DUTY_DIR),$(ECO_SOURCE)/rtl,$(ECO_BENCH),$(ECO_SYNTH_NETLIST),$(ECO_GATE_DUTY_REVISION),eco-gate-duty)
+
+eco-gate-duty: $(ECO_GATE_TABLE)
+	cp $< doc/clock_gates.rst
 
 # The released revision's run with the first register gate's enable always
-# high and the second one's unknown in three cycles must fail on both.
-gate-duty-fault: eco-gate-duty
+# high, the second one's unknown in three cycles and the first ungated
+# register's line taken out must fail on all three, and so must a listed
+# miss taken off the list.
+gate-duty-fault: $(ECO_GATE_TABLE)
 	awk '/^GATE_DUTY/ && !/u_clock_gate\./ && ++n == 1 {$$3 = $$4} \
-	     /^GATE_DUTY/ && !/u_clock_gate\./ && n == 2 && !done {$$5 = 3; done = 1} {print}' \
+	     /^GATE_DUTY/ && !/u_clock_gate\./ && n == 2 && !done {$$5 = 3; done = 1} \
+	     /^REGISTER_DUTY/ && !dropped {dropped = 1; next} {print}' \
 		$(ECO_GATE_DUTY_DIR)/workload.log > $(ECO_GATE_DUTY_DIR)/fault.log
 	@if $(PYTHON) scripts/gate_duty.py --run $(ECO_GATE_DUTY_DIR)/fault.log --netlist $(ECO_SYNTH_NETLIST) \
-		--rtl $(ECO_SOURCE)/rtl/*.sv > $(ECO_GATE_DUTY_DIR)/fault_check.log; then \
+		--rtl $(ECO_SOURCE)/rtl/*.sv --unlist u_core.u_tracker.sum_re > $(ECO_GATE_DUTY_DIR)/fault_check.log; then \
 		echo "the duty check passed a faulty run"; exit 1; fi
 	grep "^FAIL .*duty 1.0000, duty 1.000 above" $(ECO_GATE_DUTY_DIR)/fault_check.log
 	grep "^FAIL .*enable unknown in 3 of" $(ECO_GATE_DUTY_DIR)/fault_check.log
+	grep -m 1 "^FAIL .*: in no row$$" $(ECO_GATE_DUTY_DIR)/fault_check.log
+	grep "^FAIL rows: .* flip-flops in no row" $(ECO_GATE_DUTY_DIR)/fault_check.log
+	grep "^FAIL u_core.u_tracker.sum_re: .* within the bound and named by no exemption" \
+		$(ECO_GATE_DUTY_DIR)/fault_check.log
+
+# The committed table against the one generated again in the build folder.
+# No CI target writes doc/clock_gates.rst, so CI compares the committed copy.
+clock_gates_compare = diff -u $(1) $(ECO_GATE_TABLE) > $(2) \
+	|| { head -20 $(2); echo "CLOCK GATES FAIL $(1) differs from $(ECO_GATE_TABLE)"; false; }
+
+clock-gates-check: $(ECO_GATE_TABLE)
+	@$(call clock_gates_compare,doc/clock_gates.rst,$(ECO_GATE_DUTY_DIR)/clock_gates.diff)
+	@echo "CLOCK GATES PASS doc/clock_gates.rst matches $(ECO_GATE_TABLE)"
+
+# The committed table without its first gate row must fail, and the
+# differences must give that row back.
+clock-gates-check-fault: $(ECO_GATE_TABLE)
+	grep -m 1 '^``u_core' doc/clock_gates.rst > $(ECO_GATE_DUTY_DIR)/fault_row.txt
+	sed '0,/^``u_core/{//d}' doc/clock_gates.rst > $(ECO_GATE_DUTY_DIR)/fault_committed.rst
+	@if ( $(call clock_gates_compare,$(ECO_GATE_DUTY_DIR)/fault_committed.rst,$(ECO_GATE_DUTY_DIR)/fault.diff) ) \
+		> $(ECO_GATE_DUTY_DIR)/fault_compare.log; then \
+		echo "the comparison passed a changed table"; exit 1; fi
+	grep "^CLOCK GATES FAIL" $(ECO_GATE_DUTY_DIR)/fault_compare.log
+	grep -x -F "+$$(cat $(ECO_GATE_DUTY_DIR)/fault_row.txt)" $(ECO_GATE_DUTY_DIR)/fault.diff | cut -c1-100
 
 # ==========================================================================
 # IR report

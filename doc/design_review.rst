@@ -150,11 +150,15 @@ R11    minor     The energy table left out the gate's  Table corrected; a group 
                  clock pin's load, so four registers   0.65 or less, or 6 at 0.75 or     workload run
                  at duty 0.75 cost more than they      less.
                  save.
-R12    minor     Registers exempted as loading "in     The exemptions are named with     ``make gate-duty``: the list
-                 nearly every cycle" load in 54% of    their reason, and stage A's       of gates and duties in
-                 the cycles, and stage A's product     product pipeline stays ungated.   ``doc/clock_gates.rst``
-                 pipeline loads in 80%, above the
-                 bound.
+R12    minor     Registers exempted as loading "in     The exemptions are named with     ``make gate-duty``: every gate
+                 nearly every cycle" load in 54% of    their reason, and stage A's       and every ungated register
+                 the cycles, and stage A's product     product pipeline stays ungated.   with its duty, bound and
+                 pipeline loads in 80%, above the                                        reason in
+                 bound.                                                                  ``doc/clock_gates.rst``, which
+                                                                                         CI compares with a copy
+                                                                                         generated again. Ungated
+                                                                                         registers within their bound
+                                                                                         stay as listed misses.
 =====  ========  ====================================  ================================  ==============================
 
 5. Lock-change interrupt

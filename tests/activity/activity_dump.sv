@@ -42,11 +42,15 @@ module activity_dump;
     end
     $dumpflush;
 
+    // The run goes on to the bench's verdict with the dump stopped. The
+    // simulator writes every signal as x where the dump stops, so the make
+    // rule cuts the file there.
+    $dumpoff;
+
     if (running_throughout && search_running())
       $display("ACTIVITY PASS window %0.1f to %0.1f ns, search running throughout", start_ns, $realtime);
     else
       $display("ACTIVITY FAIL window %0.1f to %0.1f ns, search not running throughout", start_ns, $realtime);
-    $finish;
   end
 
 endmodule
