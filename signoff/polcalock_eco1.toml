@@ -18,12 +18,9 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "a functional ECO: netlist and logic gain the LOCK_CHANGE bit, clock_tree gains its three flip-flops as sinks, and base_layers gain the new cells"
 
-[[extra_bench]]
-top      = "polcalock_tb"
-files    = ["build/eco/source/tb/polcalock_tb_pkg.sv", "build/eco/source/tb/spi_host.sv",
-            "build/eco/source/tb/rx_source.sv", "build/eco/source/tb/output_monitor.sv",
-            "build/eco/source/tb/polcalock_tb.sv"]
-plusargs = ["+test=search_count"]
+# The search-count run of 173 ms stands only in release 1.1's settings,
+# whose search counter is the same. Here it would run again for every
+# surviving mutant of CI's mutant check, about 15 minutes each.
 
 # Bounds of the ECO from the patched netlist's difference (specification
 # section 9.3)

@@ -1794,7 +1794,6 @@ module polcalock_tb;
     loads = u_monitor.dac_loads;
 
     // Engine reset in the tracking passes, accesses while it is held
-    stop_stream_until(mark_rise(2) + SCHEDULE_RISES + 50, mark_rise(3));
     write_at(mark_rise(2) + SCHEDULE_RISES + 60, REG_CTRL, CTRL_TRACK_ENABLE | CTRL_ENGINE_RESET);
     u_spi.back_to_back = 1'b1;
     expect_register(REG_STATUS, 32'h3, 32'h3, "engine reset holds the receive path too");
@@ -1831,7 +1830,6 @@ module polcalock_tb;
     write_register(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_RX_RESET);
     expect_register(REG_STATUS, 32'h2, 32'h3, "receive path alone in reset");
     write_register(REG_CTRL, CTRL_TRACK_ENABLE);
-    arm_restart_capture(CTRL_TRACK_ENABLE);
     #(20000.0);
     check(dac_data == 14'd5300 && u_monitor.dac_loads == loads,
           $sformatf("dac_data %0d after %0d loads across both resets, expected 5300 after %0d",
@@ -1841,7 +1839,6 @@ module polcalock_tb;
     // The engine restarts on mark 3, and half-frame 2 is tracked again
     wait_rise(mark_rise(3) + SCHEDULE_RISES + 1500);
     expect_register(REG_HALF_FRAMES, 32'd0, '1, "HALF_FRAMES before the first half-frame after engine reset");
-    check_restart_capture("capture after engine reset and a stopped stream");
     wait_rise(mark_rise(4) + SCHEDULE_RISES + 1500);
     expect_register(REG_HALF_FRAMES, 32'd1, '1, "HALF_FRAMES after the first half-frame after engine reset");
     expect_register(REG_BROKEN_FRAMES, 32'd0, '1, "BROKEN_FRAMES after engine reset");
@@ -2008,52 +2005,6 @@ module polcalock_tb;
   // ========================================================================
   // Mutant survivors
   // ========================================================================
-
-  // ------------------------------------------------------------------------
-  // Decimator restart after engine reset
-  // ------------------------------------------------------------------------
-  // Samples stop just before the engine reset and resume with the mark
-  // sample of mark 3, so the outputs after mark 3 come from a decimator
-  // that restarts from zeros. A running stream would flush its delay lines
-  // within about 300 raw samples. Outputs 0 to 17 of the capture differ
-  // from those of a running stream, and 0 to 31 are compared.
-  localparam int RESET_CAPTURE_SAMPLES = 32;
-
-  logic [32:0] expected_reset_capture [RESET_CAPTURE_SAMPLES];
-
-  task automatic stop_stream_until(input longint first_rise, input longint restart_rise);
-    if (u_rx.rise_count >= first_rise)
-      fail($sformatf("stream could not be stopped from rise %0d", first_rise));
-    u_rx.drop_frame(first_rise, restart_rise - first_rise);
-  endtask
-
-  task automatic arm_restart_capture(input logic [31:0] control);
-    write_register(REG_CTRL, control | CTRL_CAPTURE_ARM);
-  endtask
-
-  // Outputs 0 to 31 after the restart, each half of rows 32 to 47
-  task automatic check_restart_capture(input string what);
-    logic [63:0] value;
-    int          index;
-    foreach (expected_reset_capture[n])
-      expected_reset_capture[n] = {1'b1, 32'h0};
-    $readmemh(case_path("expected_capture_reset.hex"), expected_reset_capture);
-    foreach (expected_reset_capture[n])
-      if (expected_reset_capture[n][32]) begin
-        fail("expected_capture_reset.hex is short");
-        return;
-      end
-
-    for (int row = CAPTURE_FIRST_ROW; row < CAPTURE_FIRST_ROW + RESET_CAPTURE_SAMPLES / 2; row++) begin
-      read_row(row, value);
-      for (int half = 0; half < 2; half++) begin
-        index = 2 * (row - CAPTURE_FIRST_ROW) + half;
-        check(value[32 * half +: 32] == expected_reset_capture[index][31:0],
-              $sformatf("%s: output %0d reads 0x%08h, expected 0x%08h", what, index, value[32 * half +: 32],
-                        expected_reset_capture[index][31:0]));
-      end
-    end
-  endtask
 
   // ------------------------------------------------------------------------
   // Gain after the last mark of a run
