@@ -260,6 +260,16 @@ bist-sim: $(SIM_NETLIST)
 	echo "runtime $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
+# Scan capture bench of a layout netlist beside the synthesized reference,
+# one part of the patterns and faults a run: $(SCAN_CAPTURE_SIM) +part=K
+# +parts=N. The parts go side by side on one thread each, since four
+# threads ran one part only about 10% faster than one.
+SCAN_CAPTURE_DIR ?= $(GATE_SIM_DIR)/capture
+SCAN_CAPTURE_SIM  = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads 1 --build-threads 1 --seed $(SEED) \
+                    $(CELL_MODELS) $(SRAM_MODELS) tests/netlist/bondpad_70x70.sv $(SIM_NETLIST) \
+                    -I $(SCAN_CAPTURE_DIR) tests/scan/reference_flop.sv $(SCAN_CAPTURE_DIR)/reference.v \
+                    tests/scan/scan_capture_tb.sv --top scan_capture_tb
+
 # ==========================================================================
 # Switching activity
 # ==========================================================================
