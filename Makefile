@@ -328,8 +328,9 @@ activity-fault-placed: $(PLACED).odb
 
 # The mutant run takes longest, so it comes last, after every quicker check.
 ci: model-test dplace check-placed check-placed-fault check-floorplan check-floorplan-fault \
-    check-pads-fault bist-report-fault early equivalence-placed latency-check latency-fault sim-fault \
-    gate-duty-fault clock-gates-check clock-gates-check-fault activity-fault-placed eco-apply-fault signoff-ci
+    check-pads-fault bist-report-fault early equivalence-placed scan-capture-sim-fault latency-check \
+    latency-fault sim-fault gate-duty-fault clock-gates-check clock-gates-check-fault activity-fault-placed \
+    eco-apply-fault signoff-ci
 
 # ==========================================================================
 # GDS, density and full DRC
@@ -408,8 +409,8 @@ drc: $(GDS_FILE)
 # ==========================================================================
 
 # Every level rebuilt to GDS, the project's own checks of the layout (scan
-# shift, four-state reset, chain balance, utilization, pad ring, skew and
-# insertion) and the whole sign-off run.
+# shift and capture, four-state reset, chain balance, utilization, pad ring,
+# skew and insertion) and the whole sign-off run.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/polcalock
 SIGNOFF_OPTIONS ?=
 
@@ -420,7 +421,7 @@ SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/polcalock_eco1
 # prints its failures and verdict from its own log.
 signoff: gds check-floorplan check-pads clock-report timing-report gate-duty equivalence-release \
          eco-gds eco-clock-report eco-scan-sim eco-equivalence eco-gate-duty
-	$(MAKE) scan-sim xprop-sim SIM_NETLIST=$(FINAL).v
+	$(MAKE) scan-sim xprop-sim scan-capture-sim SIM_NETLIST=$(FINAL).v
 	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT))
 	@$(SIGNOFF) run signoff/polcalock.toml -j 7 --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) \
 		> $(SIGNOFF_OUT).log 2>&1 & release_1_1=$$!; \
@@ -743,6 +744,57 @@ clock-gates-check-fault: $(ECO_GATE_TABLE)
 		echo "the comparison passed a changed table"; exit 1; fi
 	grep "^CLOCK GATES FAIL" $(ECO_GATE_DUTY_DIR)/fault_compare.log
 	grep -x -F "+$$(cat $(ECO_GATE_DUTY_DIR)/fault_row.txt)" $(ECO_GATE_DUTY_DIR)/fault.diff | cut -c1-100
+
+# ==========================================================================
+# Scan capture
+# ==========================================================================
+
+# Patterns shifted into a layout netlist, one capture cycle with scan_en
+# low and the response shifted out, each bit against the synthesized
+# netlist loaded with the same state by name and clocked once. Faults of
+# sampled clock gate enables are run in turn. The bench runs in four parts
+# side by side: make scan-capture-sim SIM_NETLIST=FILE
+SCAN_CAPTURE_PARTS     := 0 1 2 3
+SCAN_CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
+
+# Write the reference and tables, run the parts with the plusargs $(1) and
+# summarize them. The check in $(2) finds the summary's exit code in the
+# shell variable status.
+define scan_capture_run
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	$(PYTHON) scripts/scan_capture.py --chains $(SCAN_CHAINS) --reference $(SCAN_CAPTURE_REFERENCE) \
+		--netlist $(SIM_NETLIST) -o $(SCAN_CAPTURE_DIR)
+	@echo "netlist $(SIM_NETLIST)"
+	@start=$$(date +%s); \
+	for part in $(SCAN_CAPTURE_PARTS); do \
+		{ $(SCAN_CAPTURE_SIM) +part=$$part +parts=$(words $(SCAN_CAPTURE_PARTS)) $(1) 2>&1; \
+			echo "simulator exit $$?"; } > $(SCAN_CAPTURE_DIR)/part_$$part.log & \
+	done; \
+	wait; \
+	$(PYTHON) scripts/capture_report.py $(SCAN_CAPTURE_PARTS:%=$(SCAN_CAPTURE_DIR)/part_%.log) \
+		> $(SCAN_CAPTURE_DIR)/summary.txt; status=$$?; \
+	echo "runtime $$(( $$(date +%s) - start )) s" >> $(SCAN_CAPTURE_DIR)/summary.txt; \
+	cat $(SCAN_CAPTURE_DIR)/summary.txt; \
+	$(2)
+endef
+
+.PHONY: scan-capture-sim scan-capture-sim-fault
+
+scan-capture-sim: scripts/scan_capture.py scripts/capture_report.py $(SCAN_CHAINS) $(SCAN_CAPTURE_REFERENCE) \
+                  $(SIM_NETLIST)
+	$(call scan_capture_run,,test $$status -eq 0)
+
+# The enable of the Kalman filter's DAC gate stuck at 0 in every fault-free
+# capture must fail, with a flop of that gate named.
+SCAN_CAPTURE_STUCK := +stuck_gate=u_core.u_kalman_filter.u_dac_gate +stuck_value=0
+
+scan-capture-sim-fault: SCAN_CAPTURE_DIR = $(GATE_SIM_DIR)/capture_fault
+scan-capture-sim-fault: scripts/scan_capture.py scripts/capture_report.py $(SCAN_CHAINS) \
+                        $(SCAN_CAPTURE_REFERENCE) $(SIM_NETLIST)
+	$(call scan_capture_run,$(SCAN_CAPTURE_STUCK),\
+		if test $$status -eq 0; then echo "the capture check passed a stuck enable"; exit 1; fi)
+	grep -q "^mismatch pattern [0-9]*: .*(u_core.u_kalman_filter.dac_next" $(SCAN_CAPTURE_DIR)/summary.txt
+	grep -q "^CAPTURE FAIL" $(SCAN_CAPTURE_DIR)/summary.txt
 
 # ==========================================================================
 # IR report

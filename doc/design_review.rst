@@ -137,9 +137,17 @@ R8     moderate  A gate enabled by "BIST running"      The controller's enable i
 R9     moderate  With the gates forced on by           The test enable of every gate is  sign-off timing of the enables
                  ``test_mode`` in ``capture``, no      ``test_mode`` AND ``scan_en``:    in ``capture``; ``make
                  fault of the enable logic is          forced on in ``shift`` only.      scan-sim`` shifts every chain
-                 observable in a scan pattern.                                           through the gates. No capture
-                                                                                         simulation or fault count of
-                                                                                         the enables was run.
+                 observable in a scan pattern.                                           through the gates; ``make
+                                                                                         scan-capture-sim``: 15
+                                                                                         patterns of the routed netlist
+                                                                                         captured against the
+                                                                                         synthesized one, every test
+                                                                                         enable low in capture, and 34
+                                                                                         of 36 stuck enables of 18
+                                                                                         sampled gates detected. The
+                                                                                         two of the SRAM gate are not,
+                                                                                         since one capture clock cannot
+                                                                                         observe a macro.
 R10    moderate  Trees built through every gate could  The SRAM gates' leaves keep       sign-off hold at the macro
                  balance the SRAM clock leaves with    their lead, which the flow sets   pins in ``func`` and ``bist``
                  their registers and lose the 0.7 ns   after the tree as before.         at the slow and fast corners
