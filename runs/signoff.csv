@@ -3,7 +3,7 @@ polcalock,bench_bist_cycles,5126
 polcalock,bench_lanes,12
 polcalock,bench_search_cycles,307205
 polcalock,cell_area_um2,987191
-polcalock,clock_sequential_power_mw,22.0618
+polcalock,clock_sequential_power_mw,22.0621
 polcalock,core_area_um2,4.32519e+06
 polcalock,die_area_um2,8.02815e+06
 polcalock,excepted_endpoints,18550
@@ -11,7 +11,7 @@ polcalock,exceptions,24
 polcalock,hold_slack_ns,0.07541
 polcalock,max_delays_ns,53.247
 polcalock,period_ns,8.695
-polcalock,power_mw,28.6942
+polcalock,power_mw,28.6948
 polcalock,search_overhead_cycles,5
 polcalock,setup_slack_ns,0.894131
 polcalock,synth_cells,37592
@@ -21,7 +21,7 @@ polcalock-eco1,bench_bist_cycles,5126
 polcalock-eco1,bench_lanes,12
 polcalock-eco1,bench_search_cycles,307205
 polcalock-eco1,cell_area_um2,987469
-polcalock-eco1,clock_sequential_power_mw,22.0704
+polcalock-eco1,clock_sequential_power_mw,22.0707
 polcalock-eco1,core_area_um2,4.32519e+06
 polcalock-eco1,die_area_um2,8.02815e+06
 polcalock-eco1,excepted_endpoints,18562
@@ -29,7 +29,7 @@ polcalock-eco1,exceptions,24
 polcalock-eco1,hold_slack_ns,0.07541
 polcalock-eco1,max_delays_ns,53.247
 polcalock-eco1,period_ns,8.695
-polcalock-eco1,power_mw,28.7028
+polcalock-eco1,power_mw,28.7034
 polcalock-eco1,search_overhead_cycles,5
 polcalock-eco1,setup_slack_ns,0.894123
 polcalock-eco1,synth_cells,37826
