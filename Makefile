@@ -163,7 +163,7 @@ ECO_PATCHES := eco/lock_change_rtl.patch eco/lock_change_bench.patch
 .PHONY: eco-apply eco-apply-fault
 
 # A patch that needs fuzz to apply fails, as does a reversed one.
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL) $(wildcard rtl/*.svh) $(BENCH) $(wildcard constraints/*) tools/synth.tcl
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL) $(wildcard rtl/*.svh) $(BENCH) $(wildcard tb/*.svh) $(wildcard constraints/*) tools/synth.tcl
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb constraints tools $(ECO_SOURCE)/
