@@ -185,21 +185,19 @@ R13    minor     "The cycle of the clearing write" of  The interface defines it 
                  a 56-clock SPI write was undefined,   edge at which the write takes     clear landed on the event's
                  so a clear against an event could     effect, with the outcome of a     edge leaves the bit and
                  not be checked from the text.         change one and two edges before.  ``irq`` set
-R14    none      ``LOCKED`` toggling on consecutive    The interface says the bit        bench ``test=lock_reset``: a
-                 edges: each change is an event and    records one or more changes.      host write makes ``LOCKED``
-                 the bit stays set. Count and                                            fall and rise a few cycles
-                 direction are lost.                                                     apart; bit 7 set, ``irq``
-                                                                                         rose once, ``LOCKED`` 1.
-                                                                                         Changes on consecutive edges
-                                                                                         are not simulated: the slot
-                                                                                         reads lie three cycles apart,
-                                                                                         and an ``ENGINE_RESET`` write
-                                                                                         one edge after a rise needs
-                                                                                         the edge-exact placement of
-                                                                                         ``test=lock_change``'s clears.
-                                                                                         ``make eco-equivalence`` and
-                                                                                         sign-off ``equiv`` prove bit
-                                                                                         7's next state.
+R14    none      ``LOCKED`` toggling on consecutive    The interface says the bit        bench ``test=lock_change``: an
+                 edges: each change is an event and    records one or more changes.      ``ENGINE_RESET`` write takes
+                 the bit stays set. Count and                                            effect at the edge after a
+                 direction are lost.                                                     lock gain, so the masked
+                                                                                         ``LOCKED`` rises and falls on
+                                                                                         consecutive edges. Bit 7 is
+                                                                                         set at the write's edge,
+                                                                                         ``irq`` rose once and stays
+                                                                                         high, ``LOCKED`` reads 0, and
+                                                                                         a clear ends both. Bench
+                                                                                         ``test=lock_reset``:
+                                                                                         a pulse a few cycles long,
+                                                                                         bit 7 set, ``irq`` rose once
 R15    moderate  A handler that reads ``LOCKED``       The interface gives the order:    bench ``test=lock_change``
                  before clearing the bit can lose a    clear bit 7, then read
                  fall in between.                      ``STATUS``.

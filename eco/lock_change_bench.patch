@@ -21,7 +21,7 @@
    function automatic int release_limit(input string name);
 -    return 0;
 +    case (name)
-+      "lock_change": return 22;
++      "lock_change": return 21;
 +      "lock_reset":  return 15;
 +      default:       return 0;
 +    endcase

@@ -117,19 +117,62 @@
     end
   endtask
 
+  // An engine reset whose write takes effect at core_clk edge target, for a
+  // lock gain expected to set LOCK_CHANGE at that edge. The register file
+  // sees LOCKED masked by ENGINE_RESET, so it rises at target - 1 and falls
+  // at target, and both events set the bit.
+  task automatic reset_after_gain(input longint target, input longint latency, input longint done_rise);
+    int     rises;
+    int     falls;
+    longint set_edge;
+    rises = irq_rises;
+    falls = irq_falls;
+    check(irq === 1'b0, "irq high before lock was gained again");
+    if (core_edge_time(target) - 15000.0 > $realtime)
+      #(core_edge_time(target) - 15000.0 - $realtime);
+    placed_write(REG_CTRL, CTRL_TRACK_ENABLE | CTRL_ENGINE_RESET, clock_ahead_of(target - latency));
+    wait_rise(done_rise);
+    check(irq_rises > rises,
+          $sformatf("no LOCK_CHANGE at lock gained, the engine reset at edge %0d came at or before the gain", target));
+    check(irq_rises == rises + 1 && irq_falls == falls && irq === 1'b1,
+          $sformatf("irq rose %0d and fell %0d times at lock gained and engine reset, expected one rise",
+                    irq_rises - rises, irq_falls - falls));
+    set_edge = irq_rise_edge - 1;
+    $display("lock gained and engine reset: LOCK_CHANGE set at core_clk edge %0d, engine reset written at %0d (%0d)",
+             set_edge, target, set_edge - target);
+
+    // The rise sets the bit one edge after it, and the write masks LOCKED
+    // at its own edge, so the two changes are one edge apart exactly when
+    // the bit is set at the edge of the write.
+    check(set_edge == target,
+          $sformatf("LOCKED rose at edge %0d and the engine reset took effect at %0d, %0d edges apart, not 1",
+                    set_edge - 1, target, target - set_edge + 1));
+
+    expect_register(REG_IRQ_STATUS, LOCK_CHANGE, DROP_MASK, "lock gained and engine reset on the next edge");
+    expect_register(REG_IRQ_ENABLE, LOCK_CHANGE, '1, "IRQ_ENABLE after the engine reset");
+    expect_register(REG_STATUS, 32'h3, LOCKED_BIT | 32'h3, "lock dropped by the engine reset");
+    check(irq === 1'b1 && irq_rises == rises + 1 && irq_falls == falls,
+          "irq did not stay high after lock gained and engine reset");
+    write_register(REG_IRQ_STATUS, LOCK_CHANGE);
+    check(irq === 1'b0 && irq_falls == falls + 1, "irq still high after LOCK_CHANGE was cleared in engine reset");
+    expect_register(REG_IRQ_STATUS, 32'h0, DROP_MASK, "IRQ_STATUS cleared in engine reset");
+  endtask
+
   // ------------------------------------------------------------------------
   // LOCK_CHANGE on lock gained and lost, its clear and identification
   // ------------------------------------------------------------------------
   // One cell is tracked. Lock is gained in the schedule of half-frame 0,
   // lost in that of half-frame 1 after the host has taken the cell out, and
   // gained again in that of half-frame 2 after the host has put it back.
-  // All three events come at the same point of a schedule, which starts at
-  // a sample clock edge. A half-frame lasts 575,041.66 core_clk cycles, so
-  // an event comes 575,041 or 575,042 cycles after the one before,
-  // depending on where that edge falls in the core_clk cycle. The clear
-  // aimed at the second event takes the later count. When that was wrong,
-  // the third pair is 575,042 apart for certain, so the third event is
-  // waited for only then, and its clear meets it.
+  // All events come at the same point of a schedule, which starts at a
+  // sample clock edge. A half-frame lasts 575,041.66 core_clk cycles, so an
+  // event comes 575,041 or 575,042 cycles after the one before, depending
+  // on where that edge falls in the core_clk cycle. The clear aimed at the
+  // second event takes the later count. When that was wrong, the third pair
+  // is 575,042 apart for certain, so the third event takes the clear, and
+  // lock is lost and gained once more in half-frames 3 and 4. The last gain
+  // meets an engine reset whose write takes effect one edge after LOCKED
+  // rises, so the register file sees two changes on consecutive edges.
   task automatic test_lock_change();
     longint first_edge;
     longint second_edge;
@@ -202,16 +245,39 @@
     end
     expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS before the cell is put back");
 
-    // Lock gained again, only where the clear above missed: the cell put
-    // back before the schedule of half-frame 2
-    if (lock_clears_met == 0 && second_edge >= 0) begin
-      wait_rise(mark_rise(3) + 12000);
-      write_row(0, host_row(0, 832));
+    // Lock gained again, with a clear only where the clear above missed:
+    // the cell put back before the schedule of half-frame 2
+    wait_rise(mark_rise(3) + 12000);
+    write_row(0, host_row(0, 832));
+    third_edge = -1;
+    if (lock_clears_met == 0 && second_edge >= 0)
       clear_at_event(second_edge + cycles + 1, latency,
                      mark_rise(4) + SCHEDULE_RISES + 1500, 1'b1, "lock gained with a clear aimed at the event",
                      third_edge);
-    end
     check(lock_clears_met == 1, "no clear met the cycle of its event");
+
+    // Lock gained and dropped on the next edge. After the clear that met,
+    // either count can follow, and the bench's clocks give the earlier one.
+    // A gain at the later count would meet the engine reset and raise no
+    // event, which fails.
+    if (third_edge < 0) begin
+      reset_after_gain(second_edge + cycles, latency, mark_rise(4) + SCHEDULE_RISES + 1500);
+    end else begin
+      write_register(REG_IRQ_STATUS, LOCK_CHANGE);
+      check(irq === 1'b0, "irq still high after LOCK_CHANGE was cleared");
+      wait_rise(mark_rise(4) + 12000);
+      write_row(0, 64'h0);
+      wait_rise(mark_rise(5) + SCHEDULE_RISES + 1500);
+      expect_register(REG_STATUS, 32'h0, LOCKED_BIT, "lock lost in half-frame 3");
+      write_register(REG_IRQ_STATUS, LOCK_CHANGE);
+      expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS before the cell is put back again");
+      wait_rise(mark_rise(5) + 12000);
+      write_row(0, host_row(0, 832));
+
+      // Two half-frames after a pair 575,041 and then 575,042 apart, the
+      // count is 2 * cycles + 1 for certain
+      reset_after_gain(third_edge + 2 * cycles + 1, latency, mark_rise(6) + SCHEDULE_RISES + 1500);
+    end
   endtask
 
   // ------------------------------------------------------------------------
