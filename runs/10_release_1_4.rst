@@ -103,8 +103,7 @@ The scores below are those of the default draw. Release 1.3's scores
 come from run 09.
 
 The default draw was judged by this run's ``make signoff`` (commit
-a4bb9d4). The draw with ``--seed 7`` was not run: the session's time ran
-out after ``make signoff``, so it stays open (section 10).
+a4bb9d4) and again by the release run (commit f778167, section 8).
 
 ========================  =================  =================
 Figure                    Release 1.3        Release 1.4
@@ -125,6 +124,41 @@ Mutants 3 and 22 were again replaced as proved equivalent. Mutant 20 now
 fails ``reset_engine`` ("AGC_GAIN adapted at the second mark after engine
 reset: 0x000f reads 0x00000100").
 
+A second draw measures the bench on mutants that no test was written
+for. ``signoff run signoff/polcalock_eco1.toml --only mutants --seed 7 -j
+7`` ran on commit f778167 beside the release run and took 49 minutes
+(2,946 s in the check). It ended "FAIL mutants": 23 of 30 caught (76.7%,
+against the bar of 85%) with 2 others proved equivalent (7, 15), and 17 of
+20 control mutants caught (85%, bar 70%). The release bars judge the
+default draw, and this draw shows that its 90% overstates the bench. Its
+ten survivors stay open. Their likely causes below come from reading the
+RTL and the bench, and none was run again.
+
+====  ===========================  ===================================  ==============================
+No.   Place                        Change                               Likely cause
+====  ===========================  ===================================  ==============================
+2     ``cell_manager.sv:859``      bit 1 of the constant in             not traced
+                                   ``manager_row = {5'd1, row_index}``
+                                   inverted (arbiter's
+                                   ``manager_write`` compare)
+14    ``history_reader.sv:38``     ``pass_start`` stuck at 1 in the     a clock gate held open, seen
+                                   tap gate's enable                    in power only
+17    ``mbist_collar.sv:70``       collar 6's write enable term         not traced
+                                   stuck at 1
+22    ``clock_gate.sv:12``         clock inverted at the DAC manual     not traced
+                                   gate's cell
+24    ``sync_bit.sv:15``           a sample FIFO write-pointer          seen only from an unknown
+                                   synchronizer stage never reset       start
+26    ``reset_sync.sv:28``         ``test_en`` inverted at the          not traced
+                                   receive-path reset synchronizer's
+                                   mux
+31    ``scan_out_gate.sv:19``      chain 0's tail stuck at 0 at the     seen only with ``scan_en``
+                                   scan-out gate                        high, which no run drives
+90    ``history_reader.sv:43``     ``tap`` never reset                  loaded before it is used
+93    ``mbist_controller.sv:145``  ``draining_q`` stuck at 0            not traced
+106   ``tracker.sv:350``           ``multiplying`` never reset          not traced
+====  ===========================  ===================================  ==============================
+
 4. Review rows and the reset rule
 =================================
 
@@ -138,6 +172,13 @@ after mark 3).
 ==========  ================  ==========================================
 Row         Run               Check
 ==========  ================  ==========================================
+R14         ``lock_change``   an ``CTRL.ENGINE_RESET`` write takes effect
+                              at the edge after the lock gain of
+                              half-frame 2, so the masked ``LOCKED``
+                              rises and falls on consecutive edges; bit 7
+                              is set at the write's edge, ``irq`` rose
+                              once and stays high, ``IRQ_ENABLE`` is
+                              kept, ``LOCKED`` reads 0, a clear ends both
 R16, R14    ``lock_reset``    the host moves three tracked cells from
                               slots 0 to 2 into 5 to 7 while a search
                               runs, so the next read pulses ``LOCKED``;
@@ -165,11 +206,25 @@ Reset rule  ``reset_engine``  a receive-path reset of 400 rises released
                               then stored whole, valid and tracked
 ==========  ================  ==========================================
 
-R14's changes on consecutive edges and R19's race are not simulated. The
-slot reads lie three cycles apart, so only an ``ENGINE_RESET`` write that
-lands one edge after a rise of ``LOCKED`` could toggle it on consecutive
-edges, and no run places one there. The race needs path delays, which
-neither the RTL nor the zero-delay gate simulation has.
+The slot reads lie three cycles apart, so only an ``ENGINE_RESET`` write
+can make ``LOCKED`` change on consecutive edges as the register file sees
+it. ``lock_change`` places that write with the edge-exact timing of its
+clears, at the count of 575,041 edges after the lost lock, which the
+bench's clocks give. It prints::
+
+   lock gained and engine reset: LOCK_CHANGE set at core_clk edge 2309909, engine reset written at 2309909 (0)
+
+The same write aimed one edge later failed in a development build
+("LOCKED rose at edge 2309908 and the engine reset took effect at 2309910,
+2 edges apart, not 1"). A gain at the other count would meet the reset and
+raise no event, which also fails. The run grows from 15.2 to 20.2 ms.
+Where the clear misses the second event, the run takes the third for
+its clear and then needs half-frames 3 and 4 for the gain, about 30 ms,
+beyond its 21 ms limit. The bench's fixed clocks never take that branch,
+and if they did, the watchdog would fail the run.
+
+R19's race is not simulated. It needs path delays, which neither the RTL
+nor the zero-delay gate simulation has.
 
 5. Scan capture and ungated registers
 =====================================
@@ -238,13 +293,33 @@ at 13 ms). CI's sign-off checks run side by side on 12 threads (the
 released configuration's mutants) and 3 (release 1.1), the 15 cores of
 this machine, pinned in the Makefile.
 
-The time of the new CI was not measured on an idle machine: the session's
-time ran out before it could run alone. In this run's ``make signoff``,
-which ran both configurations side by side on seven threads each, the
-released configuration's mutant check took 5,252 s (1,542 s to build the
-mutated bench and run the baseline, then 52 mutants) and release 1.1's,
-which keeps the search-count run, 6,307 s. The landing's CI gives the
-first measurement of the new CI.
+``.ci/run`` ran with an empty ``HOME`` on a clean clone of commit
+f778167, its build folder linked to an empty one, with nothing else on
+the machine (load average 0.8 at its start). It ended CI PASS in 1,954 s
+(32.6 minutes). The landing's CI of commit cbb4ed2, with the shorter
+``lock_change`` run, reported 1,997 s. The split of the local run:
+
+==============================================  ==========  ===================
+Phase                                           Wall time   Threads
+==============================================  ==========  ===================
+Packages, tools, model test, flow to detailed   4.5 min     one step at a time
+placement, project checks and planted faults
+Release 1.1: lock, design, bench, coverage      8.2 min     3, beside the rest
+Release 1.2: lock, design, bench, coverage      2.8 min     12, shared with the
+                                                            mutant check
+Release 1.2: mutant check                       27.5 min    12
+  build of the mutated bench and baseline       3.2 min
+  runs of 52 mutants                            23.9 min
+  proofs of survivors                           0.3 min
+Total                                           32.6 min
+==============================================  ==========  ===================
+
+The mutant check alone exceeds the aim of 20 minutes, so CI misses it by
+12.6 minutes. Its scores were those of the release run (90% and 75%).
+Each of the eight survivors runs all eleven runs (127 ms of simulated
+time) on the mutated build, which is about five times slower than the
+bench's own build. That is the likely bulk of the mutant runs' time, but
+the time of each mutant was not measured.
 
 The runs themselves could not be shortened. Each long run needs marks 0
 to 2 (10.1 ms) before its first schedule, and their later checks need
@@ -267,14 +342,14 @@ Run                      1.3 (us)         1.4 (us)         Checks    Checks
 ``bist_diag``            928.7            928.7            91        91
 ``spi_abort``            1,712.5          1,791.7          206       209
 ``lock_reset``           10,351           13,022.5         34        47
-``lock_change``          15,161           15,160.5         34        34
+``lock_change``          15,161           20,167.9         34        44
 ``boundary``             15,457           15,457.4         73        73
 ``reset_rx``             15,566           15,573.7         71        74
 ``noise``                18,557           18,556.5         154       154
 ``reset_engine``         20,206           20,213.6         40        43
 ``workload``             20,385           20,391.8         312       313
-Total                    119,368          122,174          1,124     1,151
-Wall time of all runs    168 s            152 s
+Total                    119,368          127,181          1,124     1,161
+Wall time of all runs    168 s            190 s
 =======================  ===============  ===============  ========  ========
 
 Release 1.1's configuration has the same runs but the two lock-change
@@ -302,11 +377,43 @@ sign-off runs ended SIGNOFF PASS::
 (``CORRELATION FAIL: 0 of 8 groups within 0.030 ns``). The run renewed
 both configurations' rows of ``runs/signoff.csv``.
 
-``make handoff`` and the release run (``signoff run
-signoff/polcalock_eco1.toml --release``) were not run: after ``make signoff``
-about 40 minutes of the session were left, less than the release run
-needs. Release 1.4 therefore has no
-release-run verdict.
+The same clone then pulled the later commits. ``make handoff`` ran at
+commit cbb4ed2, which adds only documents and the record rows to a4bb9d4,
+and took 22 minutes (1,338 s), 17 of them in the gate-level workload run
+that now goes on to the bench's verdict. Its result lines equal run 09's:
+
+.. code-block:: text
+
+   liberty views: clock to output: 3.646 ns, 5.317 ns, 8.553 ns (in the order given), VIEWS PASS
+   timing summary: worst setup 0.894 ns, worst hold 0.076 ns over 4 modes and 2 corners
+   bist report: BIST REPORT PASS
+   ACTIVITY PASS window 10189000.0 to 10389000.0 ns, search running throughout
+   ir_report: VDD 1.90 mV (0.18 %), VSS 1.61 mV (0.15 %), 48.5 mW with 25.77 mW of SRAM accesses, 100.00 % of pins annotated, 154 s
+   handoff: 13 views and 7 reports in build/handoff
+
+At commit f778167 (review R14's test and the Makefile's dependency on
+the bench's include files), ``make eco-apply eco-synth`` copied the new
+bench and synthesized the patched RTL again, to the same netlist
+(SHA-256 c3e6b9ac...6775b2a before and after). The release run
+``signoff run signoff/polcalock_eco1.toml --release -j 8`` then took 73
+minutes (4,409 s), beside the second mutant draw on seven threads
+(section 3). Its last lines:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 327 s
+   PASS  lvs          26 of 26 items passed, 2994 s
+   PASS  mutants      2 of 2 items passed, 4402 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS polcalock-eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutant scores are those of ``make signoff`` (90%, 27 of 30, and 75%,
+15 of 20), with the same eight survivors, and coverage is again 97.59% of
+lines and 95.24% of branches. The record compares the run's figures with
+run 10's rows from ``make signoff`` of a4bb9d4, whose bench lacked R14's
+test. The bench's figures (lanes, search and BIST cycles) do not depend
+on it. Release 1.4 is signed off at commit f778167.
 
 9. Layout checksums
 ===================
@@ -329,14 +436,17 @@ the following, the same as run 09's build
 10. Open
 ========
 
-* The release run and ``make handoff`` of release 1.4 were not run, so
-  release 1.4 has ``make signoff``'s SIGNOFF PASS only.
-* The mutant check with another ``--seed`` was not run.
-* CI's time was not measured on an idle machine (section 6); the bench's
-  runs take 152 s against the guidance of 40 s.
-* Eight survivors stay, with the reasons of section 2; 103's is measured
-  in two runs, not proved.
-* R14's changes on consecutive edges and R19's race are not simulated.
+* The second draw (``--seed 7``) catches 23 of 30 (76.7%), below the
+  bar of 85% that the default draw meets, and its ten survivors are not
+  answered (section 3).
+* Eight survivors of the default draw stay, with the reasons of section
+  2; 103's is measured in two runs, not proved.
+* CI took 32.6 minutes on an idle machine against the aim of 20, 27.5 of
+  them in the mutant check (section 6). The bench's runs take 190 s
+  against the guidance of 40 s.
+* ``lock_change``'s other branch, where the clear misses the second
+  event, would outrun the run's limit. The bench's clocks never take it.
+* R19's race is not simulated.
 * The scan capture check faults the enables of 18 of 155 gates, misses
   the SRAM bank 0 gate's two faults, and runs on the base netlist only in
   ``make signoff``.
@@ -344,3 +454,6 @@ the following, the same as run 09's build
   ``doc/clock_gates.rst``.
 * ``make eco-equivalence-fault``'s own verdict stays INCONCLUSIVE; the
   target now needs the report to name ``irq_status_q[7]``.
+* ``make eco-apply`` deletes the patched RTL's synthesis with the copy,
+  so a bench change alone synthesizes it again (about 10 s, the same
+  netlist).
