@@ -232,13 +232,13 @@ def tracker_correct(word, step):
 def candidate_row(candidate_word, threshold, step=0):
     """Cell-state row of a trace candidate word, offset corrected by the step.
 
-    A word counts as a candidate when its magnitude is not zero and at least
-    the threshold; any other word gives a row of zero.
+    A word counts as a candidate when its magnitude is at least the
+    threshold; any other word gives a row of zero.
     """
     mag = candidate_word & 0xFFFF
     offset = (candidate_word >> 16) & 0x3FFF
     root = (candidate_word >> 30) & 0x3
-    if mag == 0 or mag < threshold:
+    if mag < threshold:
         return 0
     return pack_row(wrap_offset(offset - step), root, True, 0, mag)
 

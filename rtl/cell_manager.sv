@@ -698,7 +698,7 @@ module cell_manager
 
   always_comb begin
     arriving.index = candidate_index[2:0];
-    arriving.present = arriving_mag != '0 && arriving_mag >= threshold;
+    arriving.present = arriving_mag >= threshold;
     arriving.root = candidate_word[31:30];
     arriving.mag = arriving_mag;
     if (corrected < 0) begin

@@ -96,8 +96,30 @@ module reset_control (
   // SPI domain
   // spi_sclk stops between transfers, so a synchronizer would hold the
   // shift logic in reset into the next frame. The chip select releases it
-  // instead, and its recovery is timed through the input budget.
-  assign spi_rst_n = rst_n & (~spi_cs_n | test_mode);
+  // instead, and its recovery is timed through the input budget. After
+  // rst_n rises, the slave stays in reset until the core has sampled
+  // spi_cs_n high, so a frame whose clocks began before the release is
+  // ignored whole. The sampler runs through reset, so a frame that begins
+  // after the release is served at once.
+  logic cs_high;
+  logic spi_ready_q;
+
+  sync_bit u_cs_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (spi_cs_n),
+    .q     (cs_high)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spi_ready_q <= 1'b0;
+    end else if (cs_high) begin
+      spi_ready_q <= 1'b1;
+    end
+  end
+
+  assign spi_rst_n = rst_n & (test_mode | (spi_ready_q & ~spi_cs_n));
   assign spi_por_n = rst_n;
 
 endmodule
