@@ -83,10 +83,16 @@
       "+test=reset_rx",
       "+test=reset_engine",
       "+test=spi_abort",
-      "+test=noise"
+      "+test=noise",
+      "+test=lock_change",
+      "+test=lock_reset",
+      "+test=spi_release",
+      "+test=zero_candidates"
     ],
     "timescale": "1ns/1ps",
-    "inc": []
+    "inc": [
+      "tb"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/polcalock_model.py",

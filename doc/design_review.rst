@@ -213,13 +213,24 @@ R17    none      Chip reset in mid-traffic clears the  Specification 9.1 lists t
                  stays in reset afterwards, so no                                        ``make eco-scan-sim``'s
                  event. ``locked_q`` on the engine                                       four-state reset of the ECO
                  reset would hide R19's fall.                                            netlist
-R18    minor     A transfer already running when       The interface states that no      bench ``test=lock_reset``: a
-                 ``rst_n`` rises is counted from its   SPI write reaches the core        read 20 ns after ``rst_n``
-                 middle, and no SPI access can reach   earlier than 56 ``spi_sclk``      rises; ``test=reset_chip``
-                 the first cycle after reset.          periods after the release.        (``first_write_after_rst_n``):
-                                                                                         a write cut by the release
-                                                                                         changes nothing, and a write
-                                                                                         20 ns after it takes effect
+R18    minor     A transfer already running when       After ``rst_n`` rises, the SPI    bench ``test=spi_release``: a
+                 ``rst_n`` rises is counted from its   slave stays in reset until the    72-clock read whose ``rst_n``
+                 middle, and no SPI access can reach   core has sampled ``spi_cs_n``     rises after clock 16, with a
+                 the first cycle after reset.          high (``rtl/reset_control.sv``).  whole write of ``THRESHOLD``
+                                                       A frame that began before the     in clocks 17 to 72, changes
+                                                       release has no effect, and one    nothing and leaves
+                                                       that begins after it is served    ``spi_miso`` at 0 (release
+                                                       at once.                          1.4's RTL takes the write).
+                                                                                         The next frame and a write
+                                                                                         20 ns after a release are
+                                                                                         served. ``test=reset_chip``
+                                                                                         (``first_write_after_rst_n``):
+                                                                                         a write cut by the release is
+                                                                                         dropped, a write 20 ns after
+                                                                                         it is taken.
+                                                                                         ``test=lock_reset``: transfers
+                                                                                         back to back from 20 ns after
+                                                                                         the release
 R19    serious   The engine reset clears ``LOCKED``    The register file takes           bench ``test=lock_reset``
                  through asynchronous clears, which    ``LOCKED`` AND NOT                (engine reset while locked);
                  static timing does not time. The      ``CTRL.ENGINE_RESET``, a timed    ``make eco-equivalence``
@@ -279,6 +290,16 @@ R31    minor     Gate, flip-flop and fill figures of   The ECO report gives its 
                  release 1.1 no longer hold after the  and chain figures; release 1.1's  ``make eco-gate-duty`` writes
                  ECO.                                  stay those of its database.       ``doc/clock_gates.rst`` for
                                                                                          1.2
+R32    minor     With ``THRESHOLD`` = 0 every bin      ``rtl/cell_manager.sv`` takes     bench
+                 reaches the threshold, and on silent  every candidate that the peak     ``test=zero_candidates``:
+                 input the candidates are bins 0 to 7  detector gives. The bench's       ``THRESHOLD`` = 0 and silent
+                 at magnitude 0 (word 480 then reads   reference functions take a        input. Words 480 to 487 hold
+                 0, as a missing candidate does). The  candidate's presence from the     bins 0 to 7, ``CELLS`` [11:8]
+                 cell manager took a magnitude of 0    count, not from a non-zero word.  reads 8, rows 8 to 15 hold the
+                 for a missing candidate, so                                             candidates and rows 0 to 3 the
+                 ``CELLS`` [11:8] read 0, rows 8 to                                      cells promoted at offsets 0,
+                 15 stayed empty and no cell was                                         40, 80 and 120. Release 1.4's
+                 promoted.                                                               RTL reads ``CELLS`` as 0
 =====  ========  ====================================  ================================  ==============================
 
 6. Reset rule

@@ -396,16 +396,18 @@ module polcalock_tb;
   end
 
   // Run lengths in us, the runs' own end times with about 2% added
-  localparam longint WORKLOAD_LIMIT_US     = 20800;
-  localparam longint BOUNDARY_LIMIT_US     = 15800;
-  localparam longint RESET_RX_LIMIT_US     = 15900;
-  localparam longint RESET_ENGINE_LIMIT_US = 20600;
-  localparam longint NOISE_LIMIT_US        = 18900;
-  localparam longint BIST_LIMIT_US         = 450;
-  localparam longint BIST_DIAG_LIMIT_US    = 1000;
-  localparam longint RESET_CHIP_LIMIT_US   = 800;
-  localparam longint SPI_ABORT_LIMIT_US    = 1900;
-  localparam longint SEARCH_COUNT_LIMIT_US = 174000;
+  localparam longint WORKLOAD_LIMIT_US        = 20800;
+  localparam longint BOUNDARY_LIMIT_US        = 15800;
+  localparam longint RESET_RX_LIMIT_US        = 15900;
+  localparam longint RESET_ENGINE_LIMIT_US    = 20600;
+  localparam longint NOISE_LIMIT_US           = 18900;
+  localparam longint BIST_LIMIT_US            = 450;
+  localparam longint BIST_DIAG_LIMIT_US       = 1000;
+  localparam longint RESET_CHIP_LIMIT_US      = 800;
+  localparam longint SPI_ABORT_LIMIT_US       = 1900;
+  localparam longint SPI_RELEASE_LIMIT_US     = 100;
+  localparam longint ZERO_CANDIDATES_LIMIT_US = 20600;
+  localparam longint SEARCH_COUNT_LIMIT_US    = 174000;
 
   // Simulated-time limit of each run, just above its normal length. Every
   // wait for an event of the design has a deadline of its own as well.
@@ -413,17 +415,19 @@ module polcalock_tb;
     longint limit_us;
     #(1.0);
     case (test_name)
-      "workload":       limit_us = WORKLOAD_LIMIT_US;
-      "boundary":       limit_us = BOUNDARY_LIMIT_US;
-      "reset_rx":       limit_us = RESET_RX_LIMIT_US;
-      "reset_engine":   limit_us = RESET_ENGINE_LIMIT_US;
-      "noise":          limit_us = NOISE_LIMIT_US;
-      "bist":           limit_us = BIST_LIMIT_US;
-      "bist_diag":      limit_us = BIST_DIAG_LIMIT_US;
-      "reset_chip":     limit_us = RESET_CHIP_LIMIT_US;
-      "spi_abort":      limit_us = SPI_ABORT_LIMIT_US;
-      "search_count":   limit_us = SEARCH_COUNT_LIMIT_US;
-      default:          limit_us = (release_limit(test_name) > 0) ? 1000 * release_limit(test_name) : 2000;
+      "workload":        limit_us = WORKLOAD_LIMIT_US;
+      "boundary":        limit_us = BOUNDARY_LIMIT_US;
+      "reset_rx":        limit_us = RESET_RX_LIMIT_US;
+      "reset_engine":    limit_us = RESET_ENGINE_LIMIT_US;
+      "noise":           limit_us = NOISE_LIMIT_US;
+      "bist":            limit_us = BIST_LIMIT_US;
+      "bist_diag":       limit_us = BIST_DIAG_LIMIT_US;
+      "reset_chip":      limit_us = RESET_CHIP_LIMIT_US;
+      "spi_abort":       limit_us = SPI_ABORT_LIMIT_US;
+      "spi_release":     limit_us = SPI_RELEASE_LIMIT_US;
+      "zero_candidates": limit_us = ZERO_CANDIDATES_LIMIT_US;
+      "search_count":    limit_us = SEARCH_COUNT_LIMIT_US;
+      default:           limit_us = (release_limit(test_name) > 0) ? 1000 * release_limit(test_name) : 2000;
     endcase
     #(1000.0 * real'(limit_us));
     fail($sformatf("watchdog: %s still running after %0d us", test_name, limit_us));
@@ -432,16 +436,18 @@ module polcalock_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":       test_workload();
-      "boundary":       test_boundary();
-      "bist":           test_bist();
-      "bist_diag":      test_bist_diag();
-      "reset_chip":     test_reset_chip();
-      "reset_rx":       test_reset_rx();
-      "reset_engine":   test_reset_engine();
-      "spi_abort":      test_spi_abort();
-      "noise":          test_noise();
-      "search_count":   test_search_count();
+      "workload":        test_workload();
+      "boundary":        test_boundary();
+      "bist":            test_bist();
+      "bist_diag":       test_bist_diag();
+      "reset_chip":      test_reset_chip();
+      "reset_rx":        test_reset_rx();
+      "reset_engine":    test_reset_engine();
+      "spi_abort":       test_spi_abort();
+      "spi_release":     test_spi_release();
+      "noise":           test_noise();
+      "zero_candidates": test_zero_candidates();
+      "search_count":    test_search_count();
       default: begin
         bit known;
         run_release_test(test_name, known);
@@ -747,9 +753,9 @@ module polcalock_tb;
     check_read_back('{32'h0, 32'h1234, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET, 32'h0, 32'h0},
                     '{32'hFFFF_FFDC, 32'h5A5A_C3A5, 32'hC3C3_2A5A, 32'hF0F0_D234, 32'hF3F5_EAF1,
                       32'hFFFF_FFFF, 32'hFFFF_F9A7, 32'hFFFF_FFAA, 32'hFFFF_FF9D},
-                    '{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'h2A, 32'h95},
+                    '{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'hAA, 32'h95},
                     "pattern");
-    check_read_back('{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'h2A, 32'h95},
+    check_read_back('{32'h1C, 32'hC3A5, 32'h2A5A, 32'h1234, 32'h1315_0A11, 32'h1, AGC_GAIN_RESET, 32'hAA, 32'h95},
                     '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
                       32'h0, 32'h0},
                     '{32'h0, THRESHOLD_RESET, DAC_MID_SCALE, TARGET_RESET, KALMAN_RESET, 32'h0, AGC_GAIN_RESET,
@@ -778,6 +784,70 @@ module polcalock_tb;
                         $sformatf("%s 0x%08h written to 0x%04h", what, written[n], addresses[n]));
     end
     u_spi.back_to_back = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // SPI frames across the release of rst_n
+  // ------------------------------------------------------------------------
+  // A 2.5 MHz read of STATUS begins while rst_n is low, and rst_n rises in
+  // the low phase after clock 16. The read's address ends in 0x02, and the
+  // turnaround and data phase carry 0x0008 and 0x00005A5A, so clocks 17 to
+  // 72 are a whole write to THRESHOLD. A slave that counts from the release
+  // takes that write. The frame began before the release and must have no
+  // effect, with spi_miso at 0 throughout. The next frame, 50 ns after chip
+  // select rises, and a write 20 ns after a release with chip select high
+  // are both served.
+  localparam realtime     SLOW_HALF_PERIOD = 200.0;
+  localparam logic [31:0] TAIL_DATA        = 32'h0000_5A5A;
+
+  bit quiet_miso = 1'b0;
+
+  always @(spi_miso or posedge quiet_miso)
+    if (quiet_miso && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso is %b in a frame that began before rst_n rose", spi_miso));
+
+  task automatic test_spi_release();
+    logic [71:0] received;
+    realtime     fast_half_period;
+    power_on();
+    write_register(REG_THRESHOLD, 32'h1111);
+    expect_register(REG_THRESHOLD, 32'h0000_1111, '1, "THRESHOLD before rst_n");
+
+    // Read with a write in its tail, rst_n rising after clock 16
+    rst_n = 1'b0;
+    u_rx.relearn();
+    #(300.0);
+    fast_half_period = u_spi.half_period;
+    u_spi.half_period = SLOW_HALF_PERIOD;
+    u_spi.back_to_back = 1'b1;
+    quiet_miso = 1'b1;
+    fork
+      u_spi.transfer({COMMAND_READ, REG_STATUS, REG_THRESHOLD, TAIL_DATA}, 72, received);
+      begin
+        repeat (16) @(negedge spi_sclk);
+        #(SLOW_HALF_PERIOD / 2.0);
+        rst_n = 1'b1;
+      end
+    join
+    quiet_miso = 1'b0;
+    u_spi.half_period = fast_half_period;
+    check(received === '0, $sformatf("spi_miso sampled as 0x%018h in a frame across the release of rst_n", received));
+
+    // The next frame is served, the tail write was not
+    expect_register(REG_THRESHOLD, THRESHOLD_RESET, '1, "first read after a frame across the release of rst_n");
+    u_spi.back_to_back = 1'b0;
+    expect_register(REG_SPI_DROPS, 32'h0, '1, "SPI_DROPS after a frame across the release of rst_n");
+    wait_aligned();
+
+    // Release with chip select high, a write 20 ns after it
+    rst_n = 1'b0;
+    u_rx.relearn();
+    #(300.0);
+    rst_n = 1'b1;
+    #(20.0);
+    write_register(REG_THRESHOLD, 32'h0000_2222);
+    expect_register(REG_THRESHOLD, 32'h0000_2222, '1, "THRESHOLD written 20 ns after rst_n rose");
+    wait_aligned();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1069,14 +1139,13 @@ module polcalock_tb;
       words_read[bin] = 1'b1;
     words_read[1] = 1'b1;
     words_read[479] = 1'b1;
-    for (int word = 480; word < 488; word++)
-      if (expected_trace[word][15:0] != 16'h0) begin
-        int bin;
-        bin = int'(expected_trace[word][29:16]) / 20;
-        words_read[(bin + 479) % 480] = 1'b1;
-        words_read[bin] = 1'b1;
-        words_read[(bin + 1) % 480] = 1'b1;
-      end
+    for (int word = 480; word < 480 + int'(cells_count(0) >> 8); word++) begin
+      int bin;
+      bin = int'(expected_trace[word][29:16]) / 20;
+      words_read[(bin + 479) % 480] = 1'b1;
+      words_read[bin] = 1'b1;
+      words_read[(bin + 1) % 480] = 1'b1;
+    end
     foreach (words_read[word])
       compare_trace(word);
     for (int word = 480; word < 488; word++)
@@ -1507,7 +1576,7 @@ module polcalock_tb;
       allow_row(row, tracked[row], '1);
       allow_row(row, promoted_rows[row], 64'hF_FFFF);
       allow_row(row + 8, 64'h0, '1);
-      allow_row(row + 8, candidate_row(candidates[row]), 64'h1_FFFF);
+      allow_row(row + 8, candidate_row(candidates[row], row < found), 64'h1_FFFF);
     end
     end_rise = mark_rise(3) + SCHEDULE_RISES + longint'(real'(SEARCH_WORK / lanes) * CORE_PERIOD / 32.552);
     busy_traffic(end_rise + PROMOTION_RISES - ADDRESS_RISES - 20, '{0, 16, 18, 2, 20, 4, 22, 6, 24, 8, 26, 10, 28},
@@ -1526,7 +1595,7 @@ module polcalock_tb;
     for (int row = 0; row < 8; row++) begin
       expect_row(row, promoted_rows[row], promoted_rows[row] == tracked[row] ? '1 : 64'hF_FFFF,
                  "row after promotion");
-      expect_row(row + 8, candidate_row(candidates[row]), 64'h1_FFFF, "candidate row");
+      expect_row(row + 8, candidate_row(candidates[row], row < found), 64'h1_FFFF, "candidate row");
     end
     check_filter_rows("filter rows after the search of half-frame 1");
     expect_row(23, 64'h0123_4567_89AB_CDEF, '1, "free row written at the end of the search");
@@ -1640,9 +1709,11 @@ module polcalock_tb;
     end
   endfunction
 
-  // Candidate row fields that the specification defines
-  function automatic logic [63:0] candidate_row(input logic [31:0] word);
-    return (word == 32'h0) ? 64'h0 : host_row(int'(word[31:30]), int'(word[29:16]));
+  // Candidate row fields that the specification defines. The candidate
+  // count says which words are present, because a candidate of magnitude 0
+  // at offset 0 of root 0 has the word of a missing one.
+  function automatic logic [63:0] candidate_row(input logic [31:0] word, input bit present);
+    return present ? host_row(int'(word[31:30]), int'(word[29:16])) : 64'h0;
   endfunction
 
   // Strongest first into the lowest free slot, unless a tracked cell of the
@@ -1665,11 +1736,85 @@ module polcalock_tb;
           free = slot;
       end
       if (!near && free >= 0) begin
-        rows[free] = candidate_row(words[n]);
+        rows[free] = candidate_row(words[n], 1'b1);
         promoted++;
       end
     end
   endfunction
+
+  // ------------------------------------------------------------------------
+  // Zero-magnitude candidates from silent input
+  // ------------------------------------------------------------------------
+  // With THRESHOLD at 0 every bin reaches it. Silent input leaves each bin
+  // at magnitude 0, offset 0 and root 0, so the eight candidates are bins 0
+  // to 7 at offsets 0 to 140, and word 480 reads 0 like a missing candidate.
+  // Promotion into the free slots takes the cells at 0, 40, 80 and 120, and
+  // skips each other one, which lies 20 offsets from a cell taken before it.
+  localparam int ZERO_CANDIDATES = 8;
+
+  task automatic test_zero_candidates();
+    logic [31:0] candidates [8];
+    logic [63:0] free_rows [8];
+    logic [63:0] promoted_rows [8];
+    int          promoted;
+    int          cycles;
+    power_on();
+    read_lanes();
+    foreach (u_rx.stimulus[n])
+      u_rx.stimulus[n] = 17'h0;
+    write_register(REG_THRESHOLD, 32'h0);
+    release_engine(CTRL_TRACK_ENABLE);
+    u_rx.start_stream();
+    write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_SEARCH_DONE);
+    write_register(REG_SEARCH_CMD, 32'h1);
+    expect_register(REG_STATUS, 32'h1 << STATUS_SEARCH_PENDING,
+                    (32'h1 << STATUS_SEARCH_PENDING) | (32'h1 << STATUS_SEARCH_BUSY), "after SEARCH_CMD");
+    check(u_rx.rise_count < mark_rise(1), "SEARCH_CMD was not written before mark 1");
+
+    // Search of half-frame 0
+    finish_search("search of silent half-frame 0", cycles, mark_rise(2));
+    expect_register(REG_HALF_FRAMES, 32'd1, '1, "HALF_FRAMES after silent half-frame 0");
+    expect_register(REG_BROKEN_FRAMES, 32'd0, '1, "BROKEN_FRAMES after silent half-frame 0");
+    expect_register(REG_SAMPLE_DROPS, 32'h0, '1, "no sample dropped from silent input");
+
+    // Bins and candidates
+    for (int bin = 0; bin <= ZERO_CANDIDATES; bin++)
+      expect_register(TRACE_WINDOW + 16'(bin), 32'h0, '1, $sformatf("bin word %0d of silent input", bin));
+    expect_register(TRACE_WINDOW + 16'd479, 32'h0, '1, "bin word 479 of silent input");
+    for (int n = 0; n < ZERO_CANDIDATES; n++) begin
+      candidates[n] = {2'd0, 14'(20 * n), 16'h0};
+      expect_register(TRACE_WINDOW + 16'(480 + n), candidates[n], '1,
+                      $sformatf("candidate word %0d of silent input", 480 + n));
+    end
+    expect_register(TRACE_WINDOW + 16'd488, 32'd1, '1, "trace word 488 (search count)");
+    expect_register(TRACE_WINDOW + 16'd489, 32'(cycles), '1, "trace word 489 (search cycles)");
+
+    // Promotion into free slots
+    foreach (free_rows[slot])
+      free_rows[slot] = 64'h0;
+    promote_candidates(candidates, ZERO_CANDIDATES, free_rows, promoted_rows, promoted);
+    check(promoted == 4, $sformatf("the bench promotes %0d zero-magnitude candidates, not 4", promoted));
+    for (int slot = 0; slot < 4; slot++)
+      check(promoted_rows[slot] == host_row(0, 40 * slot),
+            $sformatf("the bench promotes 0x%016h into slot %0d", promoted_rows[slot], slot));
+    expect_register(REG_CELLS, 32'(promoted) | (32'(ZERO_CANDIDATES) << 8), 32'hF0F,
+                    "CELLS after a search that found zero-magnitude candidates");
+    for (int row = 0; row < 8; row++) begin
+      expect_row(row, promoted_rows[row], promoted_rows[row][16] ? 64'hF_FFFF : '1,
+                 "tracked row after promoting zero-magnitude candidates");
+      expect_row(row + 8, candidate_row(candidates[row], 1'b1), 64'h1_FFFF, "zero-magnitude candidate row");
+    end
+    expect_register(REG_STATUS, 32'h1 << STATUS_LOCKED, 32'h1 << STATUS_LOCKED,
+                    "locked on promoted zero-magnitude cells");
+
+    // Passes over silent history match at every latency, so the latency
+    // check would measure none of them and fail the run. The case's
+    // stimulus therefore returns after the checks, and the run ends after
+    // the tracking passes of half-frame 2, the first stored whole from it.
+    u_rx.load(case_path("stimulus.hex"));
+    wait_rise(mark_rise(4) + SCHEDULE_RISES + 1500);
+    expect_register(REG_HALF_FRAMES, 32'd3, '1, "HALF_FRAMES after half-frame 2");
+  endtask
 
   // ------------------------------------------------------------------------
   // Receive-path reset alone in mid-tracking
@@ -1893,9 +2038,9 @@ module polcalock_tb;
   // rst_n: a write across the release, then the first write after it
   // ------------------------------------------------------------------------
   // Chip select falls while rst_n is low, and rst_n rises between clocks 20
-  // and 21, so the SPI logic sees 36 clocks of the write and must drop it.
-  // The first transfer 20 ns after the next release is a write, which must
-  // take effect.
+  // and 21, so the write began before the release and must be dropped. The
+  // first transfer 20 ns after the next release is a write, which must take
+  // effect.
   task automatic first_write_after_rst_n();
     logic [71:0] received;
     rst_n = 1'b0;
@@ -2022,11 +2167,22 @@ module polcalock_tb;
   // Runs of later releases
   // ========================================================================
   // The bench patch of each later release replaces these two.
+  `include "lock_change_tests.svh"
+
   function automatic int release_limit(input string name);
-    return 0;
+    case (name)
+      "lock_change": return 21;
+      "lock_reset":  return 15;
+      default:       return 0;
+    endcase
   endfunction
 
   task automatic run_release_test(input string name, output bit known);
-    known = 1'b0;
+    known = 1'b1;
+    case (name)
+      "lock_change": test_lock_change();
+      "lock_reset":  test_lock_reset();
+      default:       known = 1'b0;
+    endcase
   endtask
 endmodule

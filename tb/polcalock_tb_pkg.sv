@@ -80,6 +80,7 @@ package polcalock_tb_pkg;
   localparam int IRQ_CELL_LOST     = 4;
   localparam int IRQ_BROKEN_FRAME  = 5;
   localparam int IRQ_BIST_REFUSED  = 6;
+  localparam int IRQ_LOCK_CHANGE   = 7;
 
   // BIST_CTRL fields
   localparam logic [31:0] BIST_ENABLE = 32'h1;

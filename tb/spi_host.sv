@@ -13,13 +13,15 @@ module spi_host (
 
   import polcalock_tb_pkg::*;
 
-  // Bus timing, 10 MHz
-  localparam realtime HALF_PERIOD = 50.0;
-  localparam realtime MOSI_DELAY  = 30.0;
-  localparam realtime MISO_SETUP  = 1.0;
+  // Bus timing, 10 MHz unless a test sets a longer half period
+  localparam realtime FAST_HALF_PERIOD = 50.0;
+  localparam realtime MOSI_DELAY       = 30.0;
+  localparam realtime MISO_SETUP       = 1.0;
 
-  // Chip select stays high for one clock period, or for half of one when
-  // transfers run back to back
+  realtime half_period = FAST_HALF_PERIOD;
+
+  // Chip select stays high for 100 ns, or for 50 ns when transfers run
+  // back to back
   bit back_to_back = 1'b0;
 
   // A transfer waits with spi_sclk low before clock pause_clock for as long
@@ -43,7 +45,7 @@ module spi_host (
     received = '0;
     spi_cs_n = 1'b0;
     spi_mosi = sent[71];
-    #(HALF_PERIOD - MISO_SETUP);
+    #(half_period - MISO_SETUP);
     for (int i = 0; i < clocks; i++) begin
       if (i + 1 == pause_clock)
         wait (!held);
@@ -53,9 +55,9 @@ module spi_host (
       #(MOSI_DELAY);
       if (i < 71)
         spi_mosi = sent[70 - i];
-      #(HALF_PERIOD - MOSI_DELAY);
+      #(half_period - MOSI_DELAY);
       spi_sclk = 1'b0;
-      #(HALF_PERIOD - MISO_SETUP);
+      #(half_period - MISO_SETUP);
     end
     #(MISO_SETUP);
     spi_cs_n = 1'b1;
