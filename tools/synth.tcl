@@ -87,6 +87,7 @@ foreach file [glob constraints/*.sdc constraints/*.tcl] {
     close $channel
 }
 set env(POLCALOCK_CONSTRAINTS) $out/constraints
+set env(POLCALOCK_SYNTHESIS) 1
 read_sdc $out/constraints/func.sdc
 
 # Clock gates and clock muxes of the wrappers stay as instantiated, also a
