@@ -32,3 +32,4 @@ source $constraints/dac.tcl
 source $constraints/spi.tcl
 source $constraints/host.tcl
 source $constraints/crossings.tcl
+source $constraints/resets.tcl

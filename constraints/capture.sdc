@@ -21,3 +21,4 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints/board.tcl
 source $constraints/test.tcl
 source $constraints/host.tcl
+source $constraints/resets.tcl

@@ -35,3 +35,10 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 
 # The bound replaces hold, which has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# spi_cs_n into the core's sampler of the SPI reset: its 40 ns input budget
+# and one core_clk period
+set_max_delay 48.695 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_pins u_core.u_reset.u_cs_sync.stage1_q*/D]
+
+# The bound replaces hold, which has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_pins u_core.u_reset.u_cs_sync.stage1_q*/D]

@@ -27,3 +27,4 @@ source $constraints/dac.tcl
 source $constraints/spi.tcl
 source $constraints/host.tcl
 source $constraints/crossings.tcl
+source $constraints/resets.tcl

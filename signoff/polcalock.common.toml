@@ -240,13 +240,30 @@ scheme = "other"
 from   = ["rst_n"]
 to     = ["u_core.u_spi_slave.*"]
 modes  = ["func", "bist"]
-reason = "the host starts no transfer while rst_n moves, so spi_sclk stands still and the SPI logic is cleared and released straight from the pin"
+reason = "rst_n only asserts the SPI slave's resets. Its shift and command logic is released by spi_cs_n falling or by the core's ready flag, never by the pin, so a frame whose clocks began before the release is ignored whole. The held request and the response synchronizer leave reset with the pin, but while that frame runs the shift logic is held, so at each spi_sclk edge they load the values they already hold"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "u_core.u_reset.spi_ready_q"]
+to     = ["u_core.u_reset.spi_ready_q", "u_core.u_spi_slave.*"]
+modes  = ["func", "bist"]
+reason = "the SPI slave's ready flag, cleared by rst_n and set at the first core_clk edge after the release at which the sampled spi_cs_n reads high. It rises at most three core_clk cycles after spi_cs_n was last high, and a frame's first spi_sclk edge comes at least 60 ns after spi_cs_n falls, so its release of the shift logic never meets a clock edge. Where the pin's release meets a core_clk edge, the flag settles long before a frame can start"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_cs_n"]
+to     = ["u_core.u_reset.u_cs_sync.stage1_q"]
+modes  = ["func", "bist"]
+reason = "chip select into the core's two-stage sampler, which sets the SPI slave's ready flag"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "u_core.u_register_file.ctrl_q"]
+to     = ["u_core.u_reset.u_core_reset_sync.*", "u_core.u_reset.u_engine_reset_sync.*",
+          "u_core.u_reset.u_rxpath_core_reset_sync.*", "u_core.u_reset.u_rxpath_reset_sync.*",
+          "u_core.u_reset.u_timer_reset_sync.*"]
 modes  = ["func", "bist"]
-reason = "chip reset and the soft resets, each asserted at once and released through a reset synchronizer of its domain"
+reason = "chip reset and the soft resets into the five reset synchronizers, each asserted at once and released through its domain's two stages. The constraints time through the clears (constraints/resets.tcl), so every path from these sources through the synchronizers' clears to a register outside their resets, and to the memories, is checked for setup and hold in every mode and corner"
 
 [[crossing]]
 scheme = "other"
