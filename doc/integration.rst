@@ -50,30 +50,34 @@ SPI read.
 3. Power-up and reset
 =====================
 
-``rst_n`` is asynchronous and active low. Each clock domain releases its
-reset two of its own clock edges after ``rst_n`` rises, so ``rst_n`` must be
-held low for at least two cycles of ``core_clk`` and ``rx_clk`` with both
-clocks running. The soft resets in ``CTRL`` then hold the receive path and
-the engine until the host releases them.
+``rst_n`` is asynchronous and active low. The core and ``rx_clk`` domains
+release their resets two of their own clock edges after ``rst_n`` rises, so
+``rst_n`` must be held low for at least two cycles of ``core_clk`` and
+``rx_clk`` with both clocks running. The soft resets in ``CTRL`` then hold
+the receive path and the engine until the host releases them.
 
 ==================  ================================  ================================
 Domain              Released by                       Held after ``rst_n`` rises
 ==================  ================================  ================================
-core registers      ``rst_n`` through a synchronizer  no: the register file answers
-                    on ``core_clk``                   SPI at once
+core registers      ``rst_n`` through a synchronizer  no: the register file is ready
+                    on ``core_clk``                   for SPI at once
 output timer        ``rst_n`` through a synchronizer  no: ``frame_pulse`` and ``pps``
                     on ``rx_clk``                     run, DAC word 8,192
 receive path        ``rst_n``, ``CTRL.RX_RESET``      yes, until RX_RESET and
                     and ``CTRL.ENGINE_RESET``         ENGINE_RESET are written 0
 engine              ``rst_n`` and                     yes, until ENGINE_RESET is
                     ``CTRL.ENGINE_RESET``             written 0
-SPI slave           ``rst_n`` and ``spi_cs_n``        between transfers
+SPI slave           ``spi_cs_n`` falling, after the   yes, until the core has sampled
+                    core has sampled it high          ``spi_cs_n`` high (step 1),
+                                                      then between transfers
 ==================  ================================  ================================
 
 After power-up the host proceeds as follows.
 
 1. Hold ``rst_n`` low with ``core_clk`` and ``rx_clk`` running, then release
-   it.
+   it with ``spi_cs_n`` high. A transfer whose clocks began before the
+   release has no effect, and ``spi_miso`` stays 0 in it. A transfer that
+   begins after the release is served.
 2. Read ``ID`` (0x504C4E31) and ``CONFIG`` to confirm the part.
 3. Optionally run memory BIST (section 6).
 4. Write ``CTRL`` with RX_RESET = 0 and ENGINE_RESET = 0, then wait for
@@ -115,8 +119,8 @@ Pins                            Clock         Budget at the pins
 The board loads the DAC, frame pulse and 1PPS pins with 10 pF. This is above
 the output pad's Liberty limit of 2.1 pF at the slow corner but inside its
 characterized tables, and the sign-off holds these pins to the specified
-load. ``dac_load`` is high for the ``rx_clk`` cycle after ``dac_data``
-changes, so the DAC can take the word on the rising edge that ends it.
+load. ``dac_load`` is high for the ``rx_clk`` cycle after each load of
+``dac_data``, so the DAC can take the word on the rising edge that ends it.
 
 5. Scan test
 ============
@@ -131,15 +135,17 @@ capture cycle whose enable is low. The tester clock is ``core_clk`` at
 (``scan_en`` = 0). The tester drives inputs
 and strobes outputs within 10 ns of its clock edge.
 
-Four chains of equal length run from the north edge to the east edge.
+Four chains run from the north edge to the east edge. Their lengths
+differ by one flip-flop (0.04%, within the 5% that the specification
+allows).
 
 =====  ================  =================  ==========  ==============
 Chain  Scan in           Scan out           Flip-flops  Lockup latches
 =====  ================  =================  ==========  ==============
-0      ``scan_in[0]``    ``scan_out[0]``    2,324       1
-1      ``scan_in[1]``    ``scan_out[1]``    2,324       1
-2      ``scan_in[2]``    ``scan_out[2]``    2,324       1
-3      ``scan_in[3]``    ``scan_out[3]``    2,324       0
+0      ``scan_in[0]``    ``scan_out[0]``    2,326       1
+1      ``scan_in[1]``    ``scan_out[1]``    2,325       1
+2      ``scan_in[2]``    ``scan_out[2]``    2,326       1
+3      ``scan_in[3]``    ``scan_out[3]``    2,325       0
 =====  ================  =================  ==========  ==============
 
 The cell order of each chain is written by the stitching stage to
@@ -164,10 +170,12 @@ reset. The host proceeds as follows.
 6. Write ``BIST_CTRL.ENABLE`` = 0, then release the engine.
 
 BIST leaves every macro's contents undefined. The engine clears the
-cell-state rows 0 to 17 when it next leaves reset. Setting ``BIST_CTRL.DIAG``
-with a macro number in DIAG_SEL inverts that macro's expected data, so a
-run must then report exactly that macro as failing. This checks the fail
-path of each macro from the compare to ``spi_miso``.
+cell-state rows 0 to 17 when it next leaves reset. An engine released
+during a run leaves the run to complete, and clears those rows once ENABLE
+is 0. Setting ``BIST_CTRL.DIAG`` with a macro number in DIAG_SEL inverts
+that macro's expected data, so a run must then report exactly that macro as
+failing. This checks the fail path of each macro from the compare to
+``spi_miso``.
 
 Macro numbers 0 to 7 are the history banks, 8 the cell state and 9 the peak
 trace.
@@ -200,10 +208,12 @@ View                                    Corner or mode        Use
 ======================================  ====================  ==========================================
 
 The views have the following limits. The kit's extraction rules hold one
-nominal model, so the three SPEF files carry the same resistance and
-capacitance. The SPEF leaves out the 44 port nets, whose only metal is the
-pad and bond pad, because the pads' Liberty already counts it. The Liberty
-views time the functional mode only and leave out the exceptions given with
-``-through`` or ``-to`` (the ``irq`` bound and the clock-domain crossings),
-so they are slightly pessimistic there. The output pads' Liberty limit of
-2.1 pF (slow) is below the 10 pF board load, as section 4 explains.
+nominal model, so each corner's SPEF carries the nominal resistance and
+that corner's capacitance (x 1.12 slow, x 1.00 typical and x 0.88 fast,
+specification section 9.3). The SPEF leaves out the 44 port nets, whose
+only metal is the pad and bond pad, because the pads' Liberty already
+counts it. The Liberty views time the functional mode only and leave out
+the exceptions given with ``-through`` or ``-to`` (the ``irq`` bound and the
+clock-domain crossings), so they are slightly pessimistic there. The output
+pads' Liberty limit of 2.1 pF (slow) is below the 10 pF board load, as
+section 4 explains.

@@ -21,8 +21,8 @@ Port                Dir  Width  Clock      Function
 ``rx_data``         in   8      rx_clk     I on the rising, Q on the
                                            falling edge
 ``dac_data``        out  14     rx_clk     oscillator DAC word
-``dac_load``        out  1      rx_clk     high for one cycle after a new
-                                           word
+``dac_load``        out  1      rx_clk     high for one cycle after each
+                                           word loaded
 ``frame_pulse``     out  1      rx_clk     high for counts 0 to 63 of each
                                            10 ms frame
 ``pps``             out  1      rx_clk     high for counts 0 to 3,071 of
@@ -99,9 +99,11 @@ Clocks       Content
 During a read the core fetches the word in the turnaround and hands it back
 as held data. Bit 31 of the data is driven after the rising edge of clock 32
 and sampled by the host at the rising edge of clock 33. ``spi_miso`` is 0
-outside the data and status fields. A write takes effect only if all 32 data
-bits arrive before ``spi_cs_n`` rises. A transfer of any other length has no
-effect.
+outside the data and status fields. A write takes effect at its 56th clock,
+whatever follows. A shorter one has no effect. A transfer whose first clock
+comes before ``rst_n`` rises has no effect and leaves ``spi_miso`` at 0, and
+one whose ``spi_cs_n`` falls after the release is served (specification
+section 2.2).
 
 The status byte says how the read was served.
 
@@ -165,8 +167,10 @@ Field definitions follow, by register.
 
 ``CTRL``: [0] ENGINE_RESET, [1] RX_RESET, [2] SEARCH_AUTO, [3] TRACK_ENABLE,
 [4] LOOP_ENABLE, [5] CAPTURE_ARM (write 1 to arm a sample capture, reads 1
-until it is done, specification section 6.3). The reset value holds both soft resets, so the host releases
-the receive path and the engine after power-up.
+until it is done, specification section 6.3). Arming clears
+``CAPTURE_DONE``. Writing 0 leaves a capture armed, and so does an engine
+reset. The reset value holds both soft resets, so the host releases the
+receive path and the engine after power-up.
 
 ``STATUS``: [0] ENGINE_IN_RESET, [1] RX_IN_RESET, [2] SEARCH_BUSY,
 [3] SEARCH_PENDING, [4] BIST_BUSY, [5] BIST_DONE, [6] LOCKED (at least one
@@ -194,7 +198,8 @@ probe is best made while ``CTRL.ENGINE_RESET`` = 1 after power-up, when
 LOCK_CHANGE cannot be set, since ``irq`` rises if the bit is already set.
 
 ``SEARCH_CMD``: writing 1 to [0] requests a search (section 4.3 of the
-specification).
+specification). With the engine in reset a start is dropped and counted in
+``SPI_DROPS``. The register reads 0.
 
 ``SEARCH_CYCLES``: cycles of the last completed search. ``SEARCH_COUNT``:
 searches completed since engine reset.
@@ -207,7 +212,9 @@ last read them, less the cells lost since. Section 6 gives when it follows a
 host write.
 
 ``DAC_WORD``: [13:0] the held DAC word last sent to the output timer.
-``DAC_MANUAL``: [13:0] word sent when written while LOOP_ENABLE = 0.
+``DAC_MANUAL``: [13:0] word sent when written while LOOP_ENABLE = 0. While
+``rx_clk`` is stopped, at most one word may be written, since a second one
+cancels the first at the output timer.
 
 ``TARGET_OFFSET``: [13:0] offset at which a synchronized neighbour's PSS is
 expected (832 for normal cyclic prefix).
@@ -215,8 +222,8 @@ expected (832 for normal cyclic prefix).
 ``KALMAN``: [4:0] PHASE_SHIFT, [12:8] FREQ_SHIFT, [20:16] CFO_SHIFT,
 [28:24] DAC_SHIFT (reset 2, 4, 6, 0).
 
-``AGC_CTRL``: [0] FREEZE. ``AGC_GAIN``: [11:0] gain; a write takes effect at
-the next mark.
+``AGC_CTRL``: [0] FREEZE. ``AGC_GAIN``: [11:0] gain. A write takes effect at
+the next mark, and until then the register reads the gain in effect.
 
 ``SAMPLE_DROPS``: [15:0] samples dropped at the FIFO, saturating.
 ``HALF_FRAMES`` and ``BROKEN_FRAMES``: [15:0] counts since engine reset.
@@ -227,9 +234,12 @@ by BIST.
 ``CONFIG``: [7:0] the number of correlator lanes, [15:8] the number of
 macros (10).
 
-``BIST_CTRL``: [0] ENABLE (drives every ``A_BIST_EN``), [1] START (write 1;
-reads 0), [2] DIAG, [7:4] DIAG_SEL (macro 0 to 9). Writing START while
-ENABLE = 0 or ENGINE_RESET = 0 is refused and sets IRQ.BIST_REFUSED.
+``BIST_CTRL``: [0] ENABLE (drives every ``A_BIST_EN``), [1] START (write 1,
+reads 0), [2] DIAG, [7:4] DIAG_SEL (macro 0 to 9, and 10 to 15 select no
+macro). Writing START while ENABLE = 0 or ENGINE_RESET = 0 is refused and
+sets IRQ.BIST_REFUSED. While BUSY, a write leaves ENABLE unchanged, a START
+is refused with BIST_REFUSED, and the DIAG and DIAG_SEL written are kept
+for the next run.
 ``BIST_STATUS``: [9:0] FAIL per macro, [16] BUSY, [17] DONE. ``BIST_CYCLES``:
 [15:0] cycles from start to done of the last run.
 
@@ -246,9 +256,13 @@ magnitude, [29:16] offset, [31:30] root.
 The cell-state window at 0x2000 + 2r + h accesses row r (0 to 255), half h
 (0 low, 1 high). A write of the low half is held and written with the next
 write of the high half of the same row, so a row is always written whole. A
-tracked-cell or candidate row holds [13:0] offset, [15:14] root, [16] valid,
-[19:17] consecutive weak half-frames, [35:20] quality, [51:36] timing error
-``et``, [63:52] frequency error ``ef`` >>> 4.
+high-half write without a held low half of the same row is dropped, and a
+held low half stays held. A tracked-cell or candidate row holds [13:0]
+offset, [15:14] root, [16] valid, [19:17] consecutive weak half-frames,
+[35:20] quality, [51:36] timing error ``et``, [63:52] frequency error
+``ef >>> 4``. Rows 0 to 7 written by the host must hold a root of 0 to 2,
+an offset below 9,600 and a weak count of 3 at most, and other values give
+that row undefined tracking.
 
 6. Requests that meet
 =====================
@@ -289,13 +303,20 @@ Host write to a tracked row (rows 0 to 7)    The engine reads rows 0 to 7 when
                                              during a read of the rows is
                                              taken by that read or the next;
                                              the order is free.
+Host write to a tracked row that lands       It takes that update: the pass's
+after the schedule's read of the rows and    move and figures are applied to
+before that row's tracking update            the written row, and the filter
+                                             fuses the written offset with
+                                             the pass's ``et``.
 Search request while a search runs or is     Ignored; IRQ.START_IGNORED is set.
 pending
 BIST start while the engine runs             Refused; IRQ.BIST_REFUSED is set.
 Any access while its block is in reset       Read: data 0 and status RESET.
                                              Write: dropped and counted.
-Memory window access while BIST_CTRL.ENABLE  Read: data 0 and status BIST.
-= 1                                          Write: dropped and counted.
+Memory window access while BIST_CTRL.ENABLE  Read: data 0 and status BIST
+= 1                                          alone, also with the engine in
+                                             reset. Write: dropped and
+                                             counted.
 Write to IRQ_STATUS in the cycle of an       The event wins; the bit stays set.
 event
 ``STATUS.LOCKED`` changes one edge before a  LOCK_CHANGE stays set. A change

@@ -91,8 +91,10 @@ engine reset        ``rst_n`` or               ``decimator``, ``agc``,
                                                rotator, sequencer, lanes,
                                                peak detector, cell manager,
                                                tracker, Kalman filter state
-SPI reset           ``spi_cs_n`` high or       SPI shift and command logic
-                    ``rst_n`` low
+SPI reset           ``spi_cs_n`` high, or      SPI shift and command logic
+                    from ``rst_n`` low until
+                    the core has sampled
+                    ``spi_cs_n`` high
 ==================  =========================  ==============================
 
 Each synchronized reset asserts asynchronously and releases after two clock
@@ -109,21 +111,35 @@ A reset of one domain alone has the following effect.
 * Receive-path reset: the FIFO is emptied on both sides (both pointers
   cleared together), samples arriving meanwhile are dropped and counted in
   ``SAMPLE_DROPS``, and the half-frame in which it occurs is flagged as broken
-  (section 4.5). The output timer, the DAC word, the frame pulse and 1PPS are
-  unaffected.
+  (section 4.5). A mark whose sample is dropped is lost. The output timer,
+  the DAC word, the frame pulse and 1PPS are unaffected.
 * Engine reset: the core datapath restarts and waits for the next half-frame
   mark. The cell-state SRAM keeps its contents, so tracked cells resume. The
   held DAC word, the held timer step and the handshake toggle are in core
   registers that only ``rst_n`` resets, so no word is sent to the output
   timer and the DAC output, frame pulse and 1PPS keep their values and phase.
-  The Kalman filter restarts its state from the held DAC word. An engine
-  reset also resets the receive path, so the FIFO never holds stale samples
-  (section 3.2).
-* SPI reset (``spi_cs_n`` high): a transfer in progress is abandoned. A write
-  takes effect only after its last data bit, so an aborted write changes
-  nothing. The held request toggle and its address and data registers are
-  reset by ``rst_n`` alone, so raising ``spi_cs_n`` never creates or cancels
-  a request.
+  The Kalman filter restarts with ``phi`` and ``omega`` at 0 and from the
+  held DAC word. A search in progress leaves the trace, ``CELLS`` [11:8] and
+  rows 8 to 15 undefined until the next search ends, and rows 0 to 7 as far
+  as its promotion had come. An engine reset also resets the receive path,
+  so the FIFO never holds stale samples (section 3.2).
+* SPI reset: a transfer in progress when ``spi_cs_n`` rises is abandoned. A
+  write takes effect at its 56th clock, so an aborted write changes nothing.
+  The held request toggle and its address and data registers are reset by
+  ``rst_n`` alone, so raising ``spi_cs_n`` never creates or cancels a
+  request.
+* SPI reset after ``rst_n``: the slave stays in reset until the core has
+  sampled ``spi_cs_n`` high. A two-stage synchronizer on ``core_clk``, which
+  runs through reset, samples ``spi_cs_n``, and a flag that ``rst_n`` clears
+  joins the SPI reset. The synchronizer's output sets it at the first
+  ``core_clk`` edge after the release. A transfer whose first ``spi_sclk``
+  edge comes before ``rst_n`` rises has no effect, and ``spi_miso`` stays 0
+  in it. A transfer whose ``spi_cs_n`` falls after the release is served,
+  since its first clock comes at least 60 ns later. One whose ``spi_cs_n``
+  falls before the release and whose first clock comes after it is served
+  whole or ignored whole. ``rst_n`` only asserts the SPI reset, and the
+  release comes from ``spi_cs_n`` falling or from the flag. With
+  ``test_mode`` = 1 the SPI reset follows ``rst_n`` alone.
 
 No port accepts a transfer while the logic behind it is in reset. A sample
 arriving while the receive path is in reset is dropped and counted. An SPI
@@ -154,6 +170,14 @@ The ``capture`` mode times the scan capture cycle. In it the three domains
 run from one clock through separate trees and muxes, so paths between them
 (for example a FIFO pointer into a synchronizer's first stage) carry real
 setup and hold checks.
+
+Every mode's SDC enables the preset and clear arcs of the flip-flops, so
+the asynchronous clears are timed in every mode and corner. The paths from
+``rst_n``, from ``spi_cs_n`` and from a soft-reset write
+(``CTRL.ENGINE_RESET`` or ``CTRL.RX_RESET`` at ``core_clk`` edge E) through
+the clears to registers outside those resets and to the SRAM pins are
+checked for setup and hold, those of a soft reset for setup at E+1 and hold
+at E. ``constraints/resets.tcl`` gives the exceptions, each with its reason.
 
 The macros' Liberty has no arc from ``A_BIST_EN``, so the ``bist`` mode sets
 its case analysis on the Q pin of the BIST enable register, which drives
@@ -265,7 +289,7 @@ channel to a second ``sg13g2_buf_16`` near the middle of the macro field,
 from which the tree branches into the bank channels, the upper logic block
 and the south band. The trunk is common to every register, so its
 resistance adds insertion delay but no skew. With the clock wire values of
-section 9.4 (0.455 ohm/um, 0.130 fF/um) it adds about 0.14 ns at the slow
+section 9.3 (0.455 ohm/um, 0.130 fF/um) it adds about 0.14 ns at the slow
 corner. A trunk of double width would save about half of that on every
 register alike and is not used. The tree builder doubles the spacing of the
 upper half of its levels, which lowers their coupling.
@@ -308,7 +332,7 @@ Three steps follow the tree builder:
    the branches by up to 0.07 ns.
 
 The skew target is 0.25 ns among the registers of ``core_clk`` at the slow
-corner, on the parasitics of section 9.4. Hold repair pads only the
+corner, on the parasitics of section 9.3. Hold repair pads only the
 endpoints that miss the 0.075 ns margin, the last time on the extracted
 wires. The results of release 1.3 are given in section 10.
 
@@ -365,8 +389,10 @@ Q. The pair is transferred into one rising-edge register together with
 
 The output timer raises a one-cycle boundary pulse at each half-frame start
 (section 3.11). ``rx_capture`` keeps the pulse as a pending mark and attaches
-it to the first sample captured at or after it, as bit 16 of the FIFO word
-``{mark, I[7:0], Q[7:0]}``.
+it, as bit 16 of the FIFO word ``{mark, I[7:0], Q[7:0]}``, to the first
+sample whose I is captured at or after the rising edge that starts the
+``rx_clk`` cycle of count 0 or 153,600, the cycle in which ``frame_pulse``
+rises at count 0.
 
 ``sample_fifo`` holds 16 words with 5-bit Gray pointers. A sample that finds
 the FIFO full, or arrives while the write side is in reset or not yet
@@ -408,8 +434,21 @@ Engine reset clears the delay lines, so the decimator restarts from zeros.
 Tap k multiplies the k-th most recent input, so
 ``y[n] = sum_k c[k] * x[n-k]`` in the order given. A stage computes an output
 after every F-th input (F its factor). The coefficients are symmetric
-low-pass designs and are listed in ``rtl/decimator_coefficients.svh``, which
-``model/filters.py`` generates.
+low-pass designs of ``model/filters.py``. The table below gives them as Q15
+codes, eight taps to a row starting at tap k.
+
+=====  =====  ======  ======  ======  ======  ======  ======  ======  ======
+Stage  k        c[k]  c[k+1]  c[k+2]  c[k+3]  c[k+4]  c[k+5]  c[k+6]  c[k+7]
+=====  =====  ======  ======  ======  ======  ======  ======  ======  ======
+A      0          56     475    1512    3168    4978    6179    6179    4978
+A      8        3168    1512     475      56
+B      0         110     113    -184    -914    -956    1483    6305   10412
+B      8       10412    6305    1483    -956    -914    -184     113     110
+C      0         -30     -63     -18     113     168     -58    -410    -321
+C      8         436    1033     275   -1586   -2206     768    6686   11580
+C      16      11580    6686     768   -2206   -1586     275    1033     436
+C      24       -321    -410     -58     168     113     -18     -63     -30
+=====  =====  ======  ======  ======  ======  ======  ======  ======  ======
 
 Phase alignment: an input word with mark = 1 restarts the phase counters of
 all three stages, so that it is the first of the 16 raw samples of a new
@@ -502,17 +541,22 @@ are written without reading and so start each search afresh.
 At the end of a search, the eight bins of largest magnitude at or above
 ``THRESHOLD`` (ties to the lower bin) are written as candidates to trace words
 480 to 487, highest first, and words 488 and 489 receive the search count and
-``search_cycles``. Missing candidates are written as zero.
+``search_cycles``. A ``THRESHOLD`` of 0 makes every bin a candidate. Missing
+candidates are written as zero, so a candidate of magnitude 0 at offset 0 of
+root 0 also reads 0, and ``CELLS`` [11:8] and the valid bit of rows 8 to 15
+tell the two apart.
 
 3.8 Cell manager
 ----------------
 
 The cell manager runs the boundary schedule of section 4 and keeps the
 candidate and tracked lists in the cell-state SRAM. After each search of a
-valid half-frame it promotes candidates, strongest first, into free tracked
+valid half-frame it takes every candidate that the peak detector writes,
+magnitude 0 included, and promotes them, strongest first, into free tracked
 slots (at most eight tracked cells). A candidate is skipped when a tracked
-cell of the same root lies within 20 offsets of it (circular over 9,600).
-Promotion is enabled by ``CTRL.TRACK_ENABLE``.
+cell of the same root lies at a distance of 20 or less (circular over
+9,600), counting the candidates promoted before it. Promotion is enabled by
+``CTRL.TRACK_ENABLE``.
 
 3.9 Tracker
 -----------
@@ -532,8 +576,8 @@ values shifted right by 4 (``A >>> 4``), the tracker computes:
 truncates toward zero and saturates to [-32,767, 32,767]. The cell's offset
 then moves by one toward the stronger neighbour: ``p + 1`` if ``mL > mP``,
 else ``p - 1`` if ``mE > mP``, modulo 9,600. A cell whose ``mP`` stays below
-``THRESHOLD >> 1`` for four consecutive valid half-frames is dropped and
-``IRQ.CELL_LOST`` is raised.
+``THRESHOLD >> 1`` for four consecutive valid half-frames is dropped, its
+row is written 0 and ``IRQ.CELL_LOST`` is raised.
 
 3.10 Kalman filter
 ------------------
@@ -544,7 +588,8 @@ signed 24 bits). Once per valid half-frame with at least one cell, it fuses
 the cells' errors, weighted by quality:
 
 * ``d_i = wrap((p_i - TARGET_OFFSET) * 256 + et_i)``, wrapped into
-  [-4800 * 256, 4800 * 256);
+  [-4800 * 256, 4800 * 256), where ``p_i`` is the offset of the cell's
+  pass, before its move;
 * ``zphi = qdiv32(sum q_i * d_i, sum q_i)`` and
   ``zf = qdiv32(sum q_i * ef_i, sum q_i)``.
 
@@ -555,8 +600,9 @@ It then runs a steady-state (fixed-gain) Kalman update:
 * update: ``phi = phi + (nu >>> KALMAN.PHASE_SHIFT)`` and
   ``omega = omega + (nu >>> KALMAN.FREQ_SHIFT) + (zf >>> KALMAN.CFO_SHIFT)``.
 
-The update runs whether or not the loop is closed. Its outputs are sent only
-while ``CTRL.LOOP_ENABLE`` = 1:
+With a total quality of 0 the filter only predicts, as for a broken
+half-frame (section 4.5). The update runs whether or not the loop is
+closed. Its outputs are sent only while ``CTRL.LOOP_ENABLE`` = 1:
 
 * DAC: ``dac = sat14(dac - (omega >>> KALMAN.DAC_SHIFT))``, range 0 to 16,383;
 * timer step: ``s = clamp(phi >>> 8, -8, 8)`` whole samples. When ``s`` is not
@@ -577,12 +623,13 @@ to ``rx_capture`` is raised at counts 0 and 153,600.
 
 A new word from the Kalman filter arrives as held data with a toggle. The
 timer synchronizes the toggle (two stages) and loads ``dac_data`` from the
-held word at the third ``rx_clk`` edge after the toggle changes, and
-``dac_load`` is high for the cycle after ``dac_data`` changes. A non-zero step
-``s`` (clamped to 8 samples either way) is applied at the next half-frame
-boundary ``B`` whose count ``B - 129`` has not yet been reached when the word
-is loaded: for ``s > 0`` the count holds at ``B - 128`` for ``16 * s`` extra
-cycles, and for ``s < 0`` it jumps from ``B - 129`` to
+held word at the third ``rx_clk`` edge after the toggle changes.
+``dac_load`` is high for one ``rx_clk`` cycle, from the edge after the one
+that loads ``dac_data``, for every word loaded, an equal one included. A
+non-zero step ``s`` (clamped to 8 samples either way) is applied at the next
+half-frame boundary ``B`` whose count ``B - 129`` has not yet been reached
+when the word is loaded: for ``s > 0`` the count holds at ``B - 128`` for
+``16 * s`` extra cycles, and for ``s < 0`` it jumps from ``B - 129`` to
 ``B - 128 + 16 * |s|``. The half-frame that ends at ``B`` therefore has
 ``9,600 + s`` decimated samples, and the pulses keep their width. A word with
 a step of 0 leaves a waiting step in place. On leaving reset the timer
@@ -621,10 +668,10 @@ within its 16,384, so no sample is overwritten while it can still be read.
 
 A write of 1 to ``SEARCH_CMD.START`` makes a search pending for the next
 schedule. A start written while a search is pending or running is ignored and
-sets ``IRQ.START_IGNORED``. ``search_cycles`` counts from the first history
-read of the search to its last lane result; it equals
-``3,686,400 / LANES`` plus the pipeline fill and drain, which is at most 128
-cycles.
+sets ``IRQ.START_IGNORED``. An engine reset clears a pending search.
+``search_cycles`` counts from the first history read of the search to its
+last lane result; it equals ``3,686,400 / LANES`` plus the pipeline fill and
+drain, which is at most 128 cycles.
 
 4.4 Timer steps
 ---------------
@@ -633,8 +680,9 @@ A step ``s`` sent during ``H(k)`` ends ``H(k)`` at ``9,600 + s`` samples
 (section 3.11). Offsets in ``H(k+1)`` are then smaller by ``s``. When the
 tracker and filter process ``H(k)``, they subtract ``s`` from every stored
 offset after the tracking passes, and ``s * 256`` from each cell's ``d_i``
-before fusion. Candidates promoted from the search of ``H(k)`` are corrected
-by ``s`` before they are stored.
+before fusion. The candidates of the search of ``H(k)`` are corrected by
+``s`` before they are stored, so rows 8 to 15 hold the corrected offsets,
+trace words 480 to 487 the uncorrected ones.
 
 4.5 Broken half-frames
 ----------------------
@@ -643,13 +691,14 @@ A half-frame ``H(k)`` is valid when it holds exactly ``9,600 + s`` samples,
 no sample was dropped from its mark to the start of its schedule (which
 covers the 129 samples read past its end), and no receive-path or engine
 reset was asserted in that time. For a broken half-frame the schedule runs no
-tracking pass and no search, the filter only predicts, and a pending search
-waits for the next valid half-frame. A step that was sent in it still moves
+tracking pass and no search, and a pending search waits for the next valid
+half-frame. The filter only predicts, and with ``LOOP_ENABLE`` = 1 it sends
+its outputs as after an update. A step that was sent in it still moves
 the stored offsets, since the output timer applies it regardless. A mark
 that arrives while the previous half-frame still waits for its 160 samples
 makes that half-frame broken, and so does a schedule that would begin before
-``STATUS.STATE_READY``.
-``HALF_FRAMES`` and ``BROKEN_FRAMES`` count both kinds.
+``STATUS.STATE_READY``. ``HALF_FRAMES`` counts every half-frame judged,
+``BROKEN_FRAMES`` the broken ones among them.
 
 5. Latency from history address to lane
 =======================================
@@ -704,17 +753,19 @@ BIST run has ended.
 --------------
 
 Rows 0 to 7 hold the tracked cells, rows 8 to 15 the candidates of the last
-search, row 16 and 17 the Kalman filter's ``phi`` and ``omega``. Rows 18 to 31
-are free for the host. Rows 32 to 255 hold the sample capture: when
-``CTRL.CAPTURE_ARM`` is written to 1, the first 448 decimator outputs after
-the next mark (16-bit I and Q, ahead of the AGC) are written there, sample
-``n`` to row ``32 + (n >> 1)``, even samples in bits [31:0] and odd ones in
-bits [63:32], each as ``{I[15:0], Q[15:0]}``. ``STATUS.CAPTURE_DONE`` is set
-when the last one is written, and ``CAPTURE_ARM`` then reads 0. A capture
-serves bring-up and the bit-exact check of the decimator from the pins. After ``rst_n`` and after each BIST run the engine
-writes rows 0 to 17 to zero when it next leaves engine reset, before its
-first schedule, and then sets ``STATUS.STATE_READY``. The row formats are in
-``doc/interface.rst``.
+search, row 16 and 17 the Kalman filter's ``phi`` and ``omega``. A host write
+to rows 16 and 17 changes no filter state, and the filter writes them again
+at its next update or prediction. Rows 18 to 31 are free for the host.
+Rows 32 to 255 hold the sample capture: when ``CTRL.CAPTURE_ARM`` is written
+to 1, the first 448 decimator outputs after the next mark (16-bit I and Q,
+ahead of the AGC) are written there, sample ``n`` to row ``32 + (n >> 1)``,
+even samples in bits [31:0] and odd ones in bits [63:32], each as
+``{I[15:0], Q[15:0]}``. ``STATUS.CAPTURE_DONE`` is set when the last one is
+written, and ``CAPTURE_ARM`` then reads 0. A capture
+serves bring-up and the bit-exact check of the decimator from the pins.
+After ``rst_n`` and after each BIST run the engine writes rows 0 to 17 to
+zero when it next leaves engine reset, before its first schedule, and then
+sets ``STATUS.STATE_READY``. The row formats are in ``doc/interface.rst``.
 
 7. Test
 =======
@@ -947,21 +998,21 @@ slow corner is therefore VDD 2.51 mV (0.23%) and VSS 2.25 mV (0.21%), and
 sign-off's ``ir_drop_pct`` is 0.16% (1.74 mV), both far within the 3%
 limit.
 
-9. Release 1.2
-==============
+9. Lock change, releases and parasitics
+=======================================
 
 9.1 Lock-change interrupt
 -------------------------
 
-Release 1.2 adds one interrupt source, ``IRQ_STATUS[7]`` LOCK_CHANGE, with
-its enable ``IRQ_ENABLE[7]`` (reset 0). The register file keeps the value
-that ``STATUS.LOCKED`` had at the previous ``core_clk`` edge. When the two
-differ, the bit is set at the next edge, so it is set one cycle after
-``LOCKED`` rises or falls, and ``irq`` follows one cycle later, as for the
-other sources. ``LOCKED`` that changes on two consecutive cycles raises an
-event in each, and the bit stays set. The bit is cleared by writing 1 to it,
-and an event in the cycle of the clearing write wins, as for bits 0 to 6.
-Bits 31:8 of both registers read 0.
+The interrupt source ``IRQ_STATUS[7]`` LOCK_CHANGE, with its enable
+``IRQ_ENABLE[7]`` (reset 0), reports changes of ``STATUS.LOCKED``. The
+register file keeps the value that ``STATUS.LOCKED`` had at the previous
+``core_clk`` edge. When the two differ, the bit is set at the next edge, so
+it is set one cycle after ``LOCKED`` rises or falls, and ``irq`` follows one
+cycle later, as for the other sources. ``LOCKED`` that changes on two
+consecutive cycles raises an event in each, and the bit stays set. The bit
+is cleared by writing 1 to it, and an event in the cycle of the clearing
+write wins, as for bits 0 to 6. Bits 31:8 of both registers read 0.
 
 ``LOCKED`` is a register of the cell manager, loaded every cycle with "at
 least one tracked slot valid and the last half-frame valid". It changes at
@@ -970,14 +1021,13 @@ cell loss, at engine reset and while the slots are read from rows 0 to 7.
 After a host write to those rows the read can take it through a pulse of a
 few cycles, each change of which is an event.
 
-The engine reset clears ``LOCKED`` through asynchronous clears that static
-timing does not time. The register file therefore takes ``LOCKED`` AND NOT
-``CTRL.ENGINE_RESET`` for the previous value and the event, so a write of
-``ENGINE_RESET`` = 1 at edge E sets the bit at E+1 on a timed path, and the
-late fall through the clears meets an input that is already 0.
-``STATUS.LOCKED`` reads ``LOCKED`` itself, as in release 1.1. In test mode
-neither soft reset acts (section 2.2), while the mask still follows the
-register.
+The register file takes ``LOCKED`` AND NOT ``CTRL.ENGINE_RESET`` for the
+previous value and the event, so a write of ``ENGINE_RESET`` = 1 at edge E
+sets the bit at E+1 on a path from the ``ENGINE_RESET`` register itself.
+The fall of ``LOCKED`` through the engine reset's clears is timed as well
+(section 2.3), and it meets an input that is already 0. ``STATUS.LOCKED``
+reads ``LOCKED`` itself. In test mode neither soft reset acts (section 2.2),
+while the mask still follows the register.
 
 Each reset of section 2.2 acts on the bit as follows.
 
@@ -986,9 +1036,9 @@ Reset               Effect
 ==================  ==========================================================
 ``rst_n``           ``IRQ_STATUS[7]``, ``IRQ_ENABLE[7]`` and the previous
                     value return to 0. ``CTRL`` then holds ``ENGINE_RESET``,
-                    so ``LOCKED`` is 0 and its release raises no event. No
-                    SPI write can reach the core earlier than 56
-                    ``spi_sclk`` periods after the release.
+                    so ``LOCKED`` is 0 and its release raises no event. An
+                    SPI frame whose clocks began before the release has no
+                    effect (section 2.2).
 Engine reset        The cell manager's registers are reset, so ``LOCKED``
                     falls to 0 with the reset's assertion. The register file
                     is not reset, so a fall from 1 sets the bit. On release
@@ -1000,81 +1050,29 @@ Receive-path reset  ``LOCKED`` is not reset. The half-frame in which the reset
 SPI reset           No effect.
 ==================  ==========================================================
 
-Software tells release 1.2 from 1.1 by writing 1 to ``IRQ_ENABLE[7]`` and
-reading it back. Release 1.1 reads 0. ``ID`` and ``CONFIG`` are the same in
-both releases.
+Release 1.1 has no LOCK_CHANGE and reads ``IRQ_ENABLE[7]`` as 0, so
+software tells it apart by writing 1 to that bit and reading it back.
+``ID`` and ``CONFIG`` are the same in every release.
 
-9.2 ECO on the routed layout
-----------------------------
+9.2 Releases
+------------
 
-Release 1.2 is made on release 1.1's routed database as a functional ECO,
-so the RTL, bench and layout scripts of release 1.1 stay as they are. The
-RTL and bench changes are the patches ``eco/lock_change_rtl.patch`` and
-``eco/lock_change_bench.patch``, applied to copies. The stage
-``flow/eco.tcl`` then edits a copy of the database as follows.
+Releases 1.2 to 1.4 were made by a functional ECO on the routed layout of
+release 1.1's netlist, which added the logic of section 9.1. The ECO's
+patches and scripts (``eco/``, ``flow/eco.tcl`` and
+``signoff/polcalock_eco1.toml``) stay in the tree and run at commit
+0337f93. Release 1.5 holds every function in the RTL and is laid out from
+it by the flow.
 
-1. The new logic is built from cells. Each one is connected by name to the
-   registers that it joins, and to the nets of the existing decodes of
-   ``IRQ_STATUS`` and ``IRQ_ENABLE``, found through the gates that load
-   bit 6.
-2. The three new flip-flops are scan flip-flops. Each takes the nearest
-   clock leaf, reset and scan-enable net of its neighbours that has fewer
-   than eight loads. ``IRQ_ENABLE[7]`` takes the leaf of its group's gate.
-   All three are stitched into chain 2 between neighbours of one clock
-   tree, so no lockup latch is added.
-3. The new cells go into the nearest runs of fill cells. Only the fill
-   they cover is removed, and every start cell is locked while the new
-   cells are legalized.
-4. Repair may change only the new and changed signal nets. Every start
-   cell and every other net is held.
-5. The changed nets lose their wires and are routed again incrementally.
-   Antennas and the router's rule check must then find nothing, and fill
-   is placed again in the gaps.
-
-The stage stops if a start cell moves or a cell other than fill is
-removed, if chains differ by more than 5%, or if a new path has negative
-slack. Equivalence with the patched RTL, scan shift and the four-state
-reset check run on the ECO's netlist, and the sign-off configuration
-``signoff/polcalock_eco1.toml`` keeps the pins, pin order, outline, ports,
-placement and the top metals of release 1.1.
-
-9.3 ECO bounds
---------------
-
-A patch that copied the fan-in cones of the changed registers of the
-patched netlist into the layout would be the largest one that the change
-needs. ``scripts/eco_cones.py`` counts those cones in the synthesized
-netlist of the patched RTL. The read multiplexer of bit 7 dominates.
-
-==========================================  ======  ======
-Part                                        Cells   Nets
-==========================================  ======  ======
-Union of the cones of ``locked_q``,         170     233
-``irq_status_q[7]``, ``irq_enable_q[7]``,
-``irq_q`` and ``response_rdata_q[7]``
-New flip-flops                              3       --
-Clock, reset, scan enable, scan in and      --      15
-next scan in of each new flip-flop
-One repair cell for each of the 11 new or   11      11
-changed endpoints
-Bound                                       184     259
-==========================================  ======  ======
-
-The goals ``cells_added`` and ``nets_rerouted`` of the ECO's sign-off
-configuration take these bounds.
-
-9.4 Parasitics and timing correlation
+9.3 Parasitics and timing correlation
 -------------------------------------
 
-Up to release 1.2 the flow took the platform's RC script, which sets the
-cut resistance of Via1 to Via4 at 2 ohm (TopVia1 0.4, TopVia2 0.22), a
-tenth of the technology LEF's value, and timed both corners on one nominal
-RC. Its routed timing read up to 0.51 ns of setup and 0.16 ns of hold
-better than sign-off's, so the ECO of release 1.2 repaired its own paths
-with margins of 0.55 ns and 0.20 ns. From release 1.3 the flow sets its
-own values, which every step that times uses: placement, the clock tree,
-repair at global route and on the routed wires, the final reports and the
-hand-off views.
+The flow sets its own parasitics, which every step that times uses:
+placement, the clock tree, repair at global route and on the routed wires,
+the final reports and the hand-off views. The platform's RC script is not
+used, since it sets the cut resistance of Via1 to Via4 at 2 ohm (TopVia1
+0.4, TopVia2 0.22), a tenth of the technology LEF's value, and gives every
+corner one nominal RC.
 
 The cut resistance is the kit's technology LEF's, set into the database,
 and the routed wires are extracted with the kit's OpenRCX rules
@@ -1128,14 +1126,14 @@ sign-off's for every mode: setup at the slow corner and hold at the fast
 one, on the 20 worst endpoints of each side. The limit is 0.03 ns. On the
 development builds of release 1.3 every group agreed within 1 ps, and
 ``make correlation-fault`` must fail on flow slacks shifted by 0.05 ns.
-The ECO now repairs with the flow's own margins of 0.05 ns for setup and
-0.075 ns for hold.
+The flow repairs timing with margins of 0.05 ns for setup and 0.075 ns for
+hold.
 
 10. Release 1.3
 ===============
 
 Release 1.3 has release 1.2's function on a layout rebuilt with the
-parasitics of section 9.4 and the clock tree of section 2.5. The RTL, the
+parasitics of section 9.3 and the clock tree of section 2.5. The RTL, the
 bench and the synthesized netlist are release 1.1's, and the ECO of section
 9.2 is replayed on the new base layout with the flow's own repair margins.
 The following table gives the clock and timing results on sign-off's
