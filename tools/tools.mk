@@ -4,8 +4,6 @@
 
 KIT      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BUILD    ?= build
-ECO_DIR   = $(BUILD)/eco
-ECO_SOURCE = $(ECO_DIR)/source
 TOP      := polcalock_chip
 RTL_DIR  ?= rtl
 RTL_PKG  := $(wildcard $(RTL_DIR)/*_pkg.sv)
@@ -70,6 +68,10 @@ equivalence: $(SYNTH_NETLIST)
 # gate standing for the enable of its flip-flops, and test_mode is held at
 # 0, so a clock gate that misses a load condition fails. Release 1.0's
 # netlist was proved equal to its RTL by sign-off and by make equivalence.
+# The present RTL has function that release 1.0 lacks (the LOCK_CHANGE
+# interrupt, the SPI reset after rst_n, candidates of magnitude 0), so the
+# proof holds only up to release 1.4's commits, and neither make signoff
+# nor CI runs it.
 RELEASE_1_0       := 0d90cda
 EQCHECK_1_0_DIR    = $(realpath $(BUILD))/eqcheck_release_1_0
 RELEASE_1_0_SYNTH  = $(EQCHECK_1_0_DIR)/source/build/synth
@@ -283,7 +285,7 @@ SCAN_CAPTURE_SIM  = $(SIMULATOR) sim -DFUNCTIONAL -nospecify --threads 1 --build
 ACTIVITY_DIR       := $(BUILD)/activity
 ACTIVITY_VCD       := $(ACTIVITY_DIR)/workload.vcd.gz
 ACTIVITY_LOG       := $(ACTIVITY_DIR)/workload.log
-ACTIVITY_NETLIST   ?= $(ECO_DIR)/layout/final.v
+ACTIVITY_NETLIST   ?= $(BUILD)/layout/final.v
 ACTIVITY_SCOPE     := $(BENCH_TOP)/dut
 ACTIVITY_TEST      ?= workload
 ACTIVITY_DELAY_NS  ?= 100000
@@ -342,68 +344,3 @@ LAYOUT_TOOL := laypnr
 LAYOUT_RUN  := $(LAYOUT_TOOL) -exit
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
-
-# ==========================================================================
-# Release 1.2 ECO
-# ==========================================================================
-
-# Synthesis of the patched RTL copy, redone when the patched sources change
-ECO_RTL           = $(addprefix $(ECO_SOURCE)/,$(RTL))
-ECO_SYNTH_DIR     = $(ECO_SOURCE)/build/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/polcalock.v
-
-$(ECO_DIR)/synth.hash: $(ECO_SOURCE)/applied FORCE
-	@sha256sum $(ECO_RTL) $(ECO_SOURCE)/rtl/*.svh $(ECO_SOURCE)/constraints/* $(ECO_SOURCE)/tools/synth.tcl \
-		| sed 's/ .*//' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth.hash
-	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_SOURCE) && $(SYNTH) --run-record build/synth/run.json tools/synth.tcl $(RTL) > build/synth/synth.log 2>&1 \
-		|| { tail -20 build/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(ECO_SYNTH_DIR)/synth.log
-	tail -1 $(ECO_SYNTH_DIR)/cell_counts.txt
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# The ECO's routed netlist against the synthesis reference of the patched
-# RTL, with scan_en held at 0
-ECO_EQ_NETLIST  ?= $(ECO_DIR)/layout/final.v
-EQCHECK_ECO_DIR  = $(realpath $(BUILD))/eqcheck_eco
-
-# Write eqcheck's job in folder $(1) for the netlist $(2)
-define eco_equivalence
-	rm -rf $(1)
-	mkdir -p $(1)/in
-	cp -r $(ECO_SYNTH_DIR)/reference.v $(ECO_SYNTH_DIR)/reference.v.boxes $(ECO_SYNTH_DIR)/hints $(1)/in/
-	cd $(1) && python3 $(CURDIR)/tools/eqcheck_job.py --scan --hints in/hints \
-		--copy-from $(abspath $(2)) --netlist in/netlist.v -o job.yaml
-endef
-
-.PHONY: eco-equivalence eco-equivalence-fault
-eco-equivalence: $(ECO_SYNTH_NETLIST) $(ECO_EQ_NETLIST)
-	$(call eco_equivalence,$(EQCHECK_ECO_DIR),$(ECO_EQ_NETLIST))
-	cd $(EQCHECK_ECO_DIR) && $(EQCHECK) --config job.yaml
-
-# The ECO stage without the clear of IRQ_STATUS[7], run in a scratch
-# folder, must not pass: eqcheck ends with a difference (exit 1) or without
-# a proof (exit 2). Without a reset or a partner for every register it finds
-# no relation between the registers and ends INCONCLUSIVE, but its report
-# still lists the points that differ under its pairing by name or
-# behaviour. The data of irq_status_q[7] must be among them.
-ECO_FAULT_LAYOUT      = $(ECO_DIR)/layout_no_clear
-EQCHECK_ECO_FAULT_DIR = $(realpath $(BUILD))/eqcheck_eco_fault
-
-eco-equivalence-fault: $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_FAULT_LAYOUT)
-	mkdir -p $(ECO_FAULT_LAYOUT)
-	ECO_FAULT=no_clear ECO_LAYOUT_DIR=$(ECO_FAULT_LAYOUT) $(LAYOUT_RUN) flow/eco.tcl \
-		> $(ECO_FAULT_LAYOUT)/eco.log 2>&1 || { tail -20 $(ECO_FAULT_LAYOUT)/eco.log; exit 1; }
-	$(call eco_equivalence,$(EQCHECK_ECO_FAULT_DIR),$(ECO_FAULT_LAYOUT)/final.v)
-	@cd $(EQCHECK_ECO_FAULT_DIR) && if $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; then \
-		tail -3 eqcheck.out; echo "equivalence passed an ECO without the clear of IRQ_STATUS[7]"; exit 1; fi
-	grep -q "Verdict: \(NOT EQUIVALENT\|INCONCLUSIVE\)" $(EQCHECK_ECO_FAULT_DIR)/eqcheck.out
-	python3 tools/eqcheck_verdict.py $(EQCHECK_ECO_FAULT_DIR)/report.json \
-		--expect '^u_core\.u_register_file\.irq_status_q\[7\]\S*:data$$' | tee $(EQCHECK_ECO_FAULT_DIR)/verdict.txt
-	grep -q "^EQUIVALENCE FAULT FOUND: .*irq_status_q\[7\]" $(EQCHECK_ECO_FAULT_DIR)/verdict.txt
