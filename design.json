@@ -86,7 +86,6 @@
       "+test=noise",
       "+test=lock_change",
       "+test=lock_reset",
-      "+test=spi_release",
       "+test=zero_candidates"
     ],
     "timescale": "1ns/1ps",

@@ -213,24 +213,25 @@ R17    none      Chip reset in mid-traffic clears the  Specification 9.1 lists t
                  stays in reset afterwards, so no                                        ``make eco-scan-sim``'s
                  event. ``locked_q`` on the engine                                       four-state reset of the ECO
                  reset would hide R19's fall.                                            netlist
-R18    minor     A transfer already running when       After ``rst_n`` rises, the SPI    bench ``test=spi_release``: a
-                 ``rst_n`` rises is counted from its   slave stays in reset until the    72-clock read whose ``rst_n``
-                 middle, and no SPI access can reach   core has sampled ``spi_cs_n``     rises after clock 16, with a
-                 the first cycle after reset.          high (``rtl/reset_control.sv``).  whole write of ``THRESHOLD``
-                                                       A frame that began before the     in clocks 17 to 72, changes
-                                                       release has no effect, and one    nothing and leaves
-                                                       that begins after it is served    ``spi_miso`` at 0 (release
-                                                       at once.                          1.4's RTL takes the write).
-                                                                                         The next frame and a write
-                                                                                         20 ns after a release are
-                                                                                         served. ``test=reset_chip``
-                                                                                         (``first_write_after_rst_n``):
+R18    minor     A transfer already running when       After ``rst_n`` rises, the SPI    bench ``test=reset_chip``,
+                 ``rst_n`` rises is counted from its   slave stays in reset until the    ending with ``spi_release``:
+                 middle, and no SPI access can reach   core has sampled ``spi_cs_n``     a 72-clock read whose
+                 the first cycle after reset.          high (``rtl/reset_control.sv``).  ``rst_n`` rises after clock
+                                                       A frame that began before the     16, with a whole write of
+                                                       release has no effect, and one    ``THRESHOLD`` in clocks 17 to
+                                                       that begins after it is served    72, changes nothing and
+                                                       at once.                          leaves ``spi_miso`` at 0
+                                                                                         (release 1.4's RTL takes the
+                                                                                         write). The next frame and a
+                                                                                         write 20 ns after a release
+                                                                                         are served. Its
+                                                                                         ``first_write_after_rst_n``:
                                                                                          a write cut by the release is
                                                                                          dropped, a write 20 ns after
                                                                                          it is taken.
-                                                                                         ``test=lock_reset``: transfers
-                                                                                         back to back from 20 ns after
-                                                                                         the release
+                                                                                         ``test=lock_reset``:
+                                                                                         transfers back to back from
+                                                                                         20 ns after the release
 R19    serious   The engine reset clears ``LOCKED``    The register file takes           bench ``test=lock_reset``
                  through asynchronous clears, which    ``LOCKED`` AND NOT                (engine reset while locked);
                  static timing does not time. The      ``CTRL.ENGINE_RESET``, a timed    ``make eco-equivalence``

@@ -422,7 +422,7 @@ module polcalock_tb;
       "noise":           limit_us = NOISE_LIMIT_US;
       "bist":            limit_us = BIST_LIMIT_US;
       "bist_diag":       limit_us = BIST_DIAG_LIMIT_US;
-      "reset_chip":      limit_us = RESET_CHIP_LIMIT_US;
+      "reset_chip":      limit_us = RESET_CHIP_LIMIT_US + SPI_RELEASE_LIMIT_US;
       "spi_abort":       limit_us = SPI_ABORT_LIMIT_US;
       "spi_release":     limit_us = SPI_RELEASE_LIMIT_US;
       "zero_candidates": limit_us = ZERO_CANDIDATES_LIMIT_US;
@@ -440,7 +440,10 @@ module polcalock_tb;
       "boundary":        test_boundary();
       "bist":            test_bist();
       "bist_diag":       test_bist_diag();
-      "reset_chip":      test_reset_chip();
+      "reset_chip": begin
+        test_reset_chip();
+        test_spi_release();
+      end
       "reset_rx":        test_reset_rx();
       "reset_engine":    test_reset_engine();
       "spi_abort":       test_spi_abort();
