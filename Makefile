@@ -9,6 +9,7 @@ PYTHON   ?= python3
 
 LAYOUT_DIR     := $(BUILD)/layout
 LOG_DIR        := $(LAYOUT_DIR)/logs
+FINAL          := $(LAYOUT_DIR)/final
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= constraints/func.sdc
 export LAYOUT_NETLIST LAYOUT_SDC
@@ -17,7 +18,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/layer_rc.tcl flow/extract.
 CONSTRAINTS := $(LAYOUT_SDC) $(filter-out $(LAYOUT_SDC),$(wildcard constraints/*.tcl constraints/*.sdc))
 
 .PHONY: layout floorplan scan pdn place stitch dplace cts route timing-report clock-report \
-        picture check-floorplan check-floorplan-fault clean-layout FORCE
+        picture clock-picture check-floorplan check-floorplan-fault clean-layout FORCE
 
 .DEFAULT_GOAL := layout
 layout: route
@@ -84,6 +85,10 @@ $(LAYOUT_DIR)/8_route.hash: flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOU
 $(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.hash
 	$(call run_stage,flow/route.tcl,8_route)
 
+# Files that a stage writes beside its database
+$(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/5_stitch.odb ;
+$(LAYOUT_DIR)/6_detail_place.def $(LAYOUT_DIR)/6_detail_place.v: $(LAYOUT_DIR)/6_detail_place.odb ;
+
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan:      $(LAYOUT_DIR)/2_scan.odb
 pdn:       $(LAYOUT_DIR)/3_pdn.odb
@@ -108,8 +113,22 @@ $(LAYOUT_DIR)/clock_report.txt: $(LAYOUT_DIR)/clock.hash
 	$(call run_stage,scripts/clock_report.tcl,clock_report)
 	@cat $@
 
+$(LAYOUT_DIR)/clear.hash: flow/clear_paths.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/8_route.odb FORCE
+	$(input_hash)
+$(LAYOUT_DIR)/reports/clear_paths.txt: $(LAYOUT_DIR)/clear.hash
+	$(call run_stage,flow/clear_paths.tcl,clear_paths)
+
 timing-report: $(LAYOUT_DIR)/reports/timing_summary.txt
 clock-report:  $(LAYOUT_DIR)/clock_report.txt
+clear-paths:   $(LAYOUT_DIR)/reports/clear_paths.txt
+
+# The same report with the clears left untimed must find no path.
+.PHONY: clear-paths clear-paths-fault
+clear-paths-fault: $(LAYOUT_DIR)/8_route.odb
+	@mkdir -p $(LOG_DIR)
+	@if CLEAR_PATHS_FAULT=1 $(LAYOUT_RUN) flow/clear_paths.tcl > $(LOG_DIR)/clear_paths_fault.log 2>&1; then \
+		tail -5 $(LOG_DIR)/clear_paths_fault.log; echo "the report passed untimed clears"; exit 1; fi
+	grep "a source has no path through the clears in functional mode" $(LOG_DIR)/clear_paths_fault.log
 
 # ==========================================================================
 # Picture and checks
@@ -122,6 +141,14 @@ doc/layout.png: $(LAYOUT_DIR)/picture.hash
 		|| { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 picture: doc/layout.png
+
+# Clock wires and buffers over the macros and pads
+doc/clock_tree.png: flow/clock_picture.py $(FINAL).def
+	$(KLAYOUT) -zz -r flow/clock_picture.py -rd def_file=$(FINAL).def -rd lef_files="$(GDS_LEFS)" \
+		-rd png_file=$@ > $(LOG_DIR)/clock_picture.log 2>&1 || { tail -20 $(LOG_DIR)/clock_picture.log; exit 1; }
+	@cat $(LOG_DIR)/clock_picture.log
+
+clock-picture: doc/clock_tree.png
 
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 
@@ -151,155 +178,30 @@ clean-layout:
 FORCE:
 
 # ==========================================================================
-# Release 1.2: functional ECO on the routed release 1.1 database
-# ==========================================================================
-
-# The RTL, bench and layout scripts of release 1.1 stay as they are. The
-# patches in eco/ change copies of the RTL and bench, and the ECO stage
-# edits a copy of the routed 1.1 database.
-ECO_LAYOUT  := $(ECO_DIR)/layout
-ECO_PATCHES := eco/lock_change_rtl.patch eco/lock_change_bench.patch
-
-.PHONY: eco-apply eco-apply-fault
-
-# A patch that needs fuzz to apply fails, as does a reversed one.
-$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(RTL) $(wildcard rtl/*.svh) $(BENCH) $(wildcard tb/*.svh) $(wildcard constraints/*) tools/synth.tcl
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb constraints tools $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_SOURCE) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-eco-apply: $(ECO_SOURCE)/applied
-
-# A register file whose lines around the change differ from release 1.1's
-# must refuse the RTL patch.
-ECO_APPLY_FAULT := $(ECO_DIR)/apply_fault
-
-eco-apply-fault:
-	rm -rf $(ECO_APPLY_FAULT)
-	mkdir -p $(ECO_APPLY_FAULT)
-	cp -r rtl $(ECO_APPLY_FAULT)/
-	sed -i 's/^  localparam int IRQ_BIST_REFUSED  = 6;/  localparam int IRQ_BIST_REFUSED  = 7;/' $(ECO_APPLY_FAULT)/rtl/register_file.sv
-	@if patch -d $(ECO_APPLY_FAULT) -p1 --batch --forward --fuzz=0 --dry-run < eco/lock_change_rtl.patch \
-		> $(ECO_APPLY_FAULT)/patch.log 2>&1; then \
-		cat $(ECO_APPLY_FAULT)/patch.log; echo "the patch applied to a changed register file"; exit 1; fi
-	grep "FAILED" $(ECO_APPLY_FAULT)/patch.log
-
-# The ECO stage reads release 1.1's routed database and chains, and keeps
-# its log beside its own results.
-ECO_START := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/scan_chains.txt
-ECO_LOGS  := $(ECO_LAYOUT)/logs
-
-.PHONY: eco-layout eco-layout-fault eco-gds eco-scan-sim eco-scan-sim-fault eco-clock-report eco-picture \
-        clock-picture
-
-$(ECO_LAYOUT)/9_eco.hash: flow/eco.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_START) FORCE
-	$(input_hash)
-$(ECO_LAYOUT)/9_eco.odb: LOG_DIR = $(ECO_LOGS)
-$(ECO_LAYOUT)/9_eco.odb: export ECO_LAYOUT_DIR = $(ECO_LAYOUT)
-$(ECO_LAYOUT)/9_eco.odb: $(ECO_LAYOUT)/9_eco.hash
-	$(call run_stage,flow/eco.tcl,9_eco)
-
-$(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt: \
-	$(ECO_LAYOUT)/9_eco.odb ;
-
-eco-layout: $(ECO_LAYOUT)/9_eco.odb
-
-# A new gate dropped on an occupied site, in a scratch folder, must stop
-# the stage at the placement check.
-ECO_LAYOUT_FAULT := $(ECO_DIR)/layout_overlap
-
-eco-layout-fault:
-	rm -rf $(ECO_LAYOUT_FAULT)
-	mkdir -p $(ECO_LAYOUT_FAULT)
-	@if ECO_FAULT=overlap ECO_LAYOUT_DIR=$(ECO_LAYOUT_FAULT) $(LAYOUT_RUN) flow/eco.tcl \
-		> $(ECO_LAYOUT_FAULT)/eco.log 2>&1; then \
-		tail -5 $(ECO_LAYOUT_FAULT)/eco.log; echo "the ECO stage passed an overlapping cell"; exit 1; fi
-	grep -m 1 "Overlap check failed" $(ECO_LAYOUT_FAULT)/eco.log
-
-$(ECO_LAYOUT)/clock.hash: scripts/clock_report.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(ECO_LAYOUT)/9_eco.odb FORCE
-	$(input_hash)
-$(ECO_LAYOUT)/clock_report.txt: LOG_DIR = $(ECO_LOGS)
-$(ECO_LAYOUT)/clock_report.txt: export CLOCK_LAYOUT_DIR = $(ECO_LAYOUT)
-$(ECO_LAYOUT)/clock_report.txt: export CLOCK_STAGE = 9_eco
-$(ECO_LAYOUT)/clock_report.txt: $(ECO_LAYOUT)/clock.hash
-	$(call run_stage,scripts/clock_report.tcl,clock_report)
-	@cat $@
-
-eco-clock-report: $(ECO_LAYOUT)/clock_report.txt
-
-# The new cells in red over the active area and the lower metals
-doc/eco_region.png: flow/eco_picture.py $(LAYOUT_DIR)/final.def $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/final.gds
-	$(KLAYOUT) -zz -r flow/eco_picture.py -rd start_def=$(LAYOUT_DIR)/final.def -rd eco_def=$(ECO_LAYOUT)/final.def \
-		-rd gds_file=$(ECO_LAYOUT)/final.gds -rd png_file=$@ > $(ECO_LOGS)/picture.log 2>&1 \
-		|| { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
-	@cat $(ECO_LOGS)/picture.log
-
-eco-picture: doc/eco_region.png
-
-# The released layout's clock wires and buffers over its macros and pads
-doc/clock_tree.png: flow/clock_picture.py $(ECO_LAYOUT)/final.def
-	$(KLAYOUT) -zz -r flow/clock_picture.py -rd def_file=$(ECO_LAYOUT)/final.def -rd lef_files="$(GDS_LEFS)" \
-		-rd png_file=$@ > $(ECO_LOGS)/clock_picture.log 2>&1 || { tail -20 $(ECO_LOGS)/clock_picture.log; exit 1; }
-	@cat $(ECO_LOGS)/clock_picture.log
-
-clock-picture: doc/clock_tree.png
-
-eco-gds: $(ECO_LAYOUT)/9_eco.odb
-	@$(MAKE) --no-print-directory gds GDS_DEF=$(ECO_LAYOUT)/final.def GDS_FILE=$(ECO_LAYOUT)/final.gds \
-		LOG_DIR=$(ECO_LOGS)
-
-# The scan shift and reset checks of release 1.1 on the ECO's netlist and
-# chains, in a simulation folder of their own
-ECO_GATE_SIM := SIM_NETLIST=$(ECO_LAYOUT)/final.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
-                GATE_SIM_DIR=$(ECO_DIR)/gate_sim
-
-eco-scan-sim: $(ECO_LAYOUT)/9_eco.odb
-	@$(MAKE) --no-print-directory scan-sim xprop-sim $(ECO_GATE_SIM)
-
-eco-scan-sim-fault: $(ECO_LAYOUT)/9_eco.odb
-	@$(MAKE) --no-print-directory scan-sim-fault xprop-sim-fault $(ECO_GATE_SIM)
-
-# ==========================================================================
 # Continuous integration
 # ==========================================================================
 
-# The flow through placement, the function checks of sign-off for both
-# releases, and the project's own checks of the placed design. Each check
-# fails on its own planted fault too. The mutants run for the released
-# configuration alone, whose RTL and bench are release 1.1's with the
-# ECO's patches.
-SIGNOFF         ?= signoff
-SIGNOFF_CI      := lock,design,bench,coverage
-SIGNOFF_ECO_CI  := lock,design,bench,coverage,mutants
-PLACED          := $(LAYOUT_DIR)/6_detail_place
+# The flow through placement, the function checks of sign-off and the
+# project's own checks of the placed design. Each check fails on its own
+# planted fault too.
+SIGNOFF    ?= signoff
+SIGNOFF_CI := lock,design,bench,coverage,mutants
+PLACED     := $(LAYOUT_DIR)/6_detail_place
 
-# Threads of the two sign-off runs in CI, pinned for a 15-core machine. The
-# released configuration's mutant check sets the CI time and takes twelve.
-# Release 1.1's checks need a few minutes and run beside it on the other
-# three.
-SIGNOFF_THREADS      := 12
-SIGNOFF_BASE_THREADS := 3
+# Pinned to the 15 cores of the CI machine
+SIGNOFF_CI_THREADS := 15
 
 .PHONY: ci model-test signoff-ci check-placed check-placed-fault early equivalence-placed
 
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Both runs go side by side, each into its own log, which is printed once
-# both have ended.
-signoff-ci: eco-apply
+signoff-ci:
 	@mkdir -p $(BUILD)
-	@$(SIGNOFF) run signoff/polcalock.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_BASE_THREADS) \
-		--out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1 & release_1_1=$$!; \
-	$(SIGNOFF) run signoff/polcalock_eco1.toml --only $(SIGNOFF_ECO_CI) -j $(SIGNOFF_THREADS) \
-		--out $(BUILD)/signoff_eco1_ci > $(BUILD)/signoff_eco1_ci.log 2>&1; release_1_2=$$?; \
-	wait $$release_1_1; release_1_1=$$?; \
-	cat $(BUILD)/signoff_ci.log $(BUILD)/signoff_eco1_ci.log; \
-	test $$release_1_1 -eq 0 && test $$release_1_2 -eq 0
+	@$(SIGNOFF) run signoff/polcalock.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_CI_THREADS) \
+		--out $(BUILD)/signoff_ci > $(BUILD)/signoff_ci.log 2>&1; status=$$?; \
+	cat $(BUILD)/signoff_ci.log; \
+	test $$status -eq 0
 
 check-placed: $(PLACED).odb
 	$(LAYOUT_RUN) scripts/check_placed.tcl > $(LOG_DIR)/check_placed.log 2>&1 \
@@ -320,6 +222,11 @@ early: $(PLACED).odb
 equivalence-placed: $(PLACED).odb
 	$(MAKE) equivalence-scan NETLIST=$(PLACED).v
 
+# Routed netlist against the synthesis reference, scan_en at 0
+.PHONY: equivalence-final
+equivalence-final: $(FINAL).v
+	$(MAKE) equivalence-scan NETLIST=$(FINAL).v
+
 # The activity run's hold on the bench verdict, on the netlist that CI has.
 # The planted bench failure ends the run at once, so any netlist serves.
 .PHONY: activity-fault-placed
@@ -330,7 +237,7 @@ activity-fault-placed: $(PLACED).odb
 ci: model-test dplace check-placed check-placed-fault check-floorplan check-floorplan-fault \
     check-pads-fault bist-report-fault early equivalence-placed scan-capture-sim-fault latency-check \
     latency-fault sim-fault gate-duty-fault clock-gates-check clock-gates-check-fault activity-fault-placed \
-    eco-apply-fault signoff-ci
+    signoff-ci
 
 # ==========================================================================
 # GDS, density and full DRC
@@ -339,15 +246,8 @@ ci: model-test dplace check-placed check-placed-fault check-floorplan check-floo
 KLAYOUT      ?= klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_KLAYOUT  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-FINAL        := $(LAYOUT_DIR)/final
 
 .PHONY: gds density drc handoff pads layout-checksums
-
-# Checksums of both releases' final views, with the GDS dates zeroed, so
-# that a later rebuild can be compared with a recorded one
-layout-checksums: $(FINAL).def $(GDS_FILE)
-	$(PYTHON) scripts/layout_checksums.py $(FINAL).def $(GDS_FILE) \
-		$(wildcard $(BUILD)/eco/layout/final.def $(BUILD)/eco/layout/final.gds)
 
 # The routing stage writes the final views beside its database.
 $(FINAL).def $(FINAL).odb $(FINAL).v: $(LAYOUT_DIR)/8_route.odb ;
@@ -380,6 +280,11 @@ $(GDS_FILE): flow/gds.py $(GDS_DEF)
 
 gds: $(GDS_FILE)
 
+# Checksums of the final DEF and GDS, with the GDS dates zeroed, so that a
+# later rebuild can be compared with a recorded one
+layout-checksums: $(FINAL).def $(GDS_FILE)
+	$(PYTHON) scripts/layout_checksums.py $(FINAL).def $(GDS_FILE)
+
 # The kit's decks, the density deck alone and the main rules apart from
 # density. The extra rules run on one core for over an hour at this size:
 # make drc DRC_OPTIONS=--mp=8 adds them.
@@ -408,34 +313,26 @@ drc: $(GDS_FILE)
 # Sign-off
 # ==========================================================================
 
-# Every level rebuilt to GDS, the project's own checks of the layout (scan
-# shift and capture, four-state reset, chain balance, utilization, pad ring,
-# skew and insertion) and the whole sign-off run.
+# The layout rebuilt to GDS, the project's own checks of it (equivalence
+# with the RTL, scan shift and capture, four-state reset, chain balance,
+# utilization, pad ring, skew and insertion, clock gate duties) and the
+# whole sign-off run
 SIGNOFF_OUT     ?= $(BUILD)/signoff/polcalock
 SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
-SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/polcalock_eco1
-
-# Both releases' runs go side by side, each on seven threads, and each
-# prints its failures and verdict from its own log.
-signoff: gds check-floorplan check-pads clock-report timing-report gate-duty equivalence-release \
-         eco-gds eco-clock-report eco-scan-sim eco-equivalence eco-gate-duty
+signoff: gds check-floorplan check-pads clock-report timing-report clear-paths clear-paths-fault \
+         gate-duty clock-gates-check equivalence-final search-count
 	$(MAKE) scan-sim xprop-sim scan-capture-sim SIM_NETLIST=$(FINAL).v
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT))
-	@$(SIGNOFF) run signoff/polcalock.toml -j 7 --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) \
-		> $(SIGNOFF_OUT).log 2>&1 & release_1_1=$$!; \
-	$(SIGNOFF) run signoff/polcalock_eco1.toml -j 7 --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_OPTIONS) \
-		> $(SIGNOFF_ECO_OUT).log 2>&1; release_1_2=$$?; \
-	wait $$release_1_1; release_1_1=$$?; \
-	for log in $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log; do \
-		grep -h -A1 "^FAIL" $$log; grep -h "^SIGNOFF" $$log || echo "$$log: no verdict"; \
-	done; \
-	test $$release_1_1 -eq 0 -a $$release_1_2 -eq 0
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@$(SIGNOFF) run signoff/polcalock.toml -j 14 --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) \
+		> $(SIGNOFF_OUT).log 2>&1; status=$$?; \
+	grep -h -A1 "^FAIL" $(SIGNOFF_OUT).log; \
+	grep -h "^SIGNOFF" $(SIGNOFF_OUT).log || echo "$(SIGNOFF_OUT).log: no verdict"; \
+	test $$status -eq 0
 	$(MAKE) correlation correlation-fault
 
-# The flow's routed slack against sign-off's, endpoint by endpoint, for
-# both releases
+# The flow's routed slack against sign-off's, endpoint by endpoint
 CORRELATION_DIR := $(BUILD)/correlation
 
 .PHONY: correlation correlation-fault layer-rc
@@ -443,8 +340,6 @@ correlation:
 	@mkdir -p $(CORRELATION_DIR)
 	$(PYTHON) scripts/correlate_timing.py --flow $(LAYOUT_DIR)/reports --signoff $(SIGNOFF_OUT)/timing \
 		--table $(CORRELATION_DIR)/polcalock.tsv
-	$(PYTHON) scripts/correlate_timing.py --flow $(ECO_LAYOUT)/reports --signoff $(SIGNOFF_ECO_OUT)/timing \
-		--table $(CORRELATION_DIR)/polcalock_eco1.tsv
 
 # Flow slacks 0.05 ns better than they are must fail.
 correlation-fault:
@@ -456,7 +351,7 @@ correlation-fault:
 
 # Wire values per layer for the estimates, fitted to the nominal extraction
 # of a routed layout: make layer-rc LAYER_RC_DEF=FILE
-LAYER_RC_DEF ?= $(ECO_LAYOUT)/final.def
+LAYER_RC_DEF ?= $(FINAL).def
 LAYER_RC_SOURCE ?= $(LAYER_RC_DEF)
 LAYER_RC_DIR := $(BUILD)/layer_rc
 
@@ -471,12 +366,11 @@ layer-rc: $(LAYER_RC_DEF)
 # Hand-off views
 # ==========================================================================
 
-# The views are those of the released revision, release 1.3. Each corner's
-# timing view and parasitics come from a session of its own, since with
-# several corners loaded a view takes the slow corner's delays.
+# Each corner's timing view and parasitics come from a session of its own,
+# since with several corners loaded a view takes the slow corner's delays.
 # The timing reports read the views back, one session for each corner.
 HANDOFF_DIR     := $(BUILD)/handoff
-HANDOFF_LAYOUT  ?= $(ECO_DIR)/layout
+HANDOFF_LAYOUT  ?= $(LAYOUT_DIR)
 HANDOFF_DB      ?= $(HANDOFF_LAYOUT)/final.odb
 HANDOFF_NETLIST ?= $(HANDOFF_LAYOUT)/final.v
 HANDOFF_GDS     ?= $(HANDOFF_LAYOUT)/final.gds
@@ -521,10 +415,15 @@ $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_NETLIST)
 	@cp $< $@
 	@echo "netlist: copy of $<, $$(grep -c "^ *sg13g2_sdfrbp" $@) scan flip-flops"
 
-# Any warning while the written SDCs are read back fails the step.
+# Any warning while the written SDCs are read back fails the step, but one:
+# scan_lockup_0_1 follows the receive-path reset synchronizer in its chain,
+# so the bound of the soft resets' crossing into rx_clk ends at that latch
+# through the synchronizer's clear, and the timer counts it from the
+# latch's opening, the stricter reading.
 $(HANDOFF_SDC) &: flow/handoff_sdc.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(HANDOFF_NETLIST)
 	$(call run_handoff,flow/handoff_sdc.tcl,HANDOFF_NETLIST=$(HANDOFF_NETLIST),sdc)
-	@! sed -n '\|^read $(HANDOFF_DIR)/constraints/|,$$p' $(HANDOFF_DIR)/logs/sdc.log | grep "WARNING\|ERROR"
+	@! sed -n '\|^read $(HANDOFF_DIR)/constraints/|,$$p' $(HANDOFF_DIR)/logs/sdc.log | grep "WARNING\|ERROR" \
+		| grep -v "STA-3582\] at scan_lockup_0_1/D a path delay ends data that would pass the latch"
 
 # Reports
 $(HANDOFF_REPORTS)/timing_%.rpt: flow/handoff_timing.tcl $(FLOW_COMMON) $(HANDOFF_DB) $(HANDOFF_SDC) \
@@ -608,20 +507,40 @@ check-pads-fault:
 # Bench result
 # ==========================================================================
 
-# Release 1.2's bench on release 1.1's RTL, which lacks the LOCK_CHANGE
-# interrupt, ends with BENCH FAIL while the simulator exits 0. make sim
-# must fail on it all the same.
-SIM_FAULT_DIR := $(BUILD)/sim_fault
+# A copy of the RTL in which an arriving candidate of magnitude 0 counts as
+# missing fails the zero_candidates run with BENCH FAIL while the simulator
+# exits 0. make sim must fail on it all the same. The run leaves out the
+# bound latency check, which raises an error of its own when a run ends
+# before it has measured a pass, so that the simulator would exit 1.
+SIM_FAULT_DIR   := $(BUILD)/sim_fault
+SIM_FAULT_RTL   := $(SIM_FAULT_DIR)/rtl
+SIM_FAULT_BENCH := $(filter-out tb/latency_check.sv,$(BENCH))
 
 .PHONY: sim-fault
-sim-fault: eco-apply
-	@mkdir -p $(SIM_FAULT_DIR)
-	@if $(MAKE) --no-print-directory sim BENCH="$(addprefix $(ECO_SOURCE)/,$(BENCH))" PLUSARGS=+test=lock_reset \
+sim-fault:
+	rm -rf $(SIM_FAULT_DIR)
+	mkdir -p $(SIM_FAULT_DIR)
+	cp -r rtl $(SIM_FAULT_RTL)
+	sed -i "s/^    arriving.present = arriving_mag >= threshold;$$/    arriving.present = arriving_mag != '0 \&\& arriving_mag >= threshold;/" \
+		$(SIM_FAULT_RTL)/cell_manager.sv
+	@if cmp -s rtl/cell_manager.sv $(SIM_FAULT_RTL)/cell_manager.sv; then \
+		echo "the fault did not apply to rtl/cell_manager.sv"; exit 1; fi
+	@if $(MAKE) --no-print-directory sim RTL_DIR=$(SIM_FAULT_RTL) BENCH="$(SIM_FAULT_BENCH)" PLUSARGS=+test=zero_candidates \
 		> $(SIM_FAULT_DIR)/sim.log 2>&1; then \
 		tail -5 $(SIM_FAULT_DIR)/sim.log; echo "make sim passed a failing bench"; exit 1; fi
 	@! grep "^BENCH PASS" $(SIM_FAULT_DIR)/sim.log
 	grep -m 1 "^BENCH FAIL" $(SIM_FAULT_DIR)/sim.log | cut -c1-100
 	grep -x "SIM FAIL the bench did not pass" $(SIM_FAULT_DIR)/sim.log
+
+# The search counter past 31: 33 searches, 173 ms of simulated time
+SEARCH_COUNT_LOG := $(BUILD)/search_count.log
+
+.PHONY: search-count
+search-count:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory sim PLUSARGS=+test=search_count > $(SEARCH_COUNT_LOG) 2>&1 \
+		|| { tail -5 $(SEARCH_COUNT_LOG); exit 1; }
+	@grep "^checks:\|^BENCH" $(SEARCH_COUNT_LOG)
 
 # ==========================================================================
 # Latency check
@@ -672,78 +591,67 @@ latency-fault:
 # tables. A gate above its bound, below the smallest group or with an
 # unknown enable after reset fails, as does a flip-flop in no row and an
 # ungated register within the bound that no exemption or listed miss names.
-# doc/clock_gates.rst is the table of the released revision, release 1.2,
-# from the patched RTL and bench and their synthesis.
-GATE_DUTY_DIR          := $(BUILD)/gate_duty
-GATE_DUTY_REVISION     := release 1.1
-ECO_GATE_DUTY_DIR      := $(ECO_DIR)/gate_duty
-ECO_GATE_DUTY_REVISION := release 1.2 (release 1.1's RTL and bench with the patches of eco/)
-ECO_BENCH              := $(addprefix $(ECO_SOURCE)/,$(BENCH))
-ECO_GATE_TABLE         := $(ECO_GATE_DUTY_DIR)/clock_gates.rst
+# The tables are written in the build folder, and make clock-gates copies
+# them to doc/clock_gates.rst.
+GATE_DUTY_DIR      := $(BUILD)/gate_duty
+GATE_DUTY_REVISION := release 1.5
+GATE_TABLE         := $(GATE_DUTY_DIR)/clock_gates.rst
 
-# Run and check in folder $(1) with the RTL folder $(2), the bench $(3), the
-# netlist $(4) and the revision $(5), writing $(1)/clock_gates.rst as make
-# target $(6) does
-define gate_duty
-	@mkdir -p $(1)
-	@$(PYTHON) scripts/gate_duty.py --netlist $(4) --probes $(1)/register_duty_probes.sv
-	@$(MAKE) --no-print-directory sim RTL_DIR=$(2) \
-		BENCH="$(3) tests/activity/gate_duty.sv $(1)/register_duty_probes.sv" PLUSARGS=+test=workload \
-		> $(1)/workload.log 2>&1 || { tail -5 $(1)/workload.log; exit 1; }
-	$(PYTHON) scripts/gate_duty.py --run $(1)/workload.log --netlist $(4) --rtl $(2)/*.sv \
-		--revision "$(5)" --generator "make $(6)" --table $(1)/clock_gates.rst > $(1)/check.log \
-		|| { grep -v "^PASS\|^MISS" $(1)/check.log; exit 1; }
-	@tail -2 $(1)/check.log
-endef
+.PHONY: gate-duty clock-gates gate-duty-fault clock-gates-check clock-gates-check-fault
 
-.PHONY: gate-duty eco-gate-duty gate-duty-fault clock-gates-check clock-gates-check-fault
-gate-duty: $(SYNTH_NETLIST)
-	$(call gate_duty,$(GATE_DUTY_DIR),rtl,$(BENCH),$(SYNTH_NETLIST),$(GATE_DUTY_REVISION),gate-duty)
+$(GATE_TABLE): $(SYNTH_NETLIST) FORCE
+	@mkdir -p $(GATE_DUTY_DIR)
+	@$(PYTHON) scripts/gate_duty.py --netlist $(SYNTH_NETLIST) --probes $(GATE_DUTY_DIR)/register_duty_probes.sv
+	@$(MAKE) --no-print-directory sim \
+		BENCH="$(BENCH) tests/activity/gate_duty.sv $(GATE_DUTY_DIR)/register_duty_probes.sv" PLUSARGS=+test=workload \
+		> $(GATE_DUTY_DIR)/workload.log 2>&1 || { tail -5 $(GATE_DUTY_DIR)/workload.log; exit 1; }
+	$(PYTHON) scripts/gate_duty.py --run $(GATE_DUTY_DIR)/workload.log --netlist $(SYNTH_NETLIST) --rtl rtl/*.sv \
+		--revision "$(GATE_DUTY_REVISION)" --generator "make clock-gates" --table $@ > $(GATE_DUTY_DIR)/check.log \
+		|| { grep -v "^PASS\|^MISS" $(GATE_DUTY_DIR)/check.log; exit 1; }
+	@tail -2 $(GATE_DUTY_DIR)/check.log
 
-$(ECO_GATE_TABLE): $(ECO_SOURCE)/applied $(ECO_SYNTH_NETLIST) FORCE
-	$(call gate_duty,$(ECO_GATE_DUTY_DIR),$(ECO_SOURCE)/rtl,$(ECO_BENCH),$(ECO_SYNTH_NETLIST),$(ECO_GATE_DUTY_REVISION),eco-gate-duty)
+gate-duty: $(GATE_TABLE)
 
-eco-gate-duty: $(ECO_GATE_TABLE)
+clock-gates: $(GATE_TABLE)
 	cp $< doc/clock_gates.rst
 
-# The released revision's run with the first register gate's enable always
-# high, the second one's unknown in three cycles and the first ungated
-# register's line taken out must fail on all three, and so must a listed
-# miss taken off the list.
-gate-duty-fault: $(ECO_GATE_TABLE)
+# The run with the first register gate's enable always high, the second
+# one's unknown in three cycles and the first ungated register's line taken
+# out must fail on all three, and so must a listed miss taken off the list.
+gate-duty-fault: $(GATE_TABLE)
 	awk '/^GATE_DUTY/ && !/u_clock_gate\./ && ++n == 1 {$$3 = $$4} \
 	     /^GATE_DUTY/ && !/u_clock_gate\./ && n == 2 && !done {$$5 = 3; done = 1} \
 	     /^REGISTER_DUTY/ && !dropped {dropped = 1; next} {print}' \
-		$(ECO_GATE_DUTY_DIR)/workload.log > $(ECO_GATE_DUTY_DIR)/fault.log
-	@if $(PYTHON) scripts/gate_duty.py --run $(ECO_GATE_DUTY_DIR)/fault.log --netlist $(ECO_SYNTH_NETLIST) \
-		--rtl $(ECO_SOURCE)/rtl/*.sv --unlist u_core.u_tracker.sum_re > $(ECO_GATE_DUTY_DIR)/fault_check.log; then \
+		$(GATE_DUTY_DIR)/workload.log > $(GATE_DUTY_DIR)/fault.log
+	@if $(PYTHON) scripts/gate_duty.py --run $(GATE_DUTY_DIR)/fault.log --netlist $(SYNTH_NETLIST) \
+		--rtl rtl/*.sv --unlist u_core.u_tracker.sum_re > $(GATE_DUTY_DIR)/fault_check.log; then \
 		echo "the duty check passed a faulty run"; exit 1; fi
-	grep "^FAIL .*duty 1.0000, duty 1.000 above" $(ECO_GATE_DUTY_DIR)/fault_check.log
-	grep "^FAIL .*enable unknown in 3 of" $(ECO_GATE_DUTY_DIR)/fault_check.log
-	grep -m 1 "^FAIL .*: in no row$$" $(ECO_GATE_DUTY_DIR)/fault_check.log
-	grep "^FAIL rows: .* flip-flops in no row" $(ECO_GATE_DUTY_DIR)/fault_check.log
+	grep "^FAIL .*duty 1.0000, duty 1.000 above" $(GATE_DUTY_DIR)/fault_check.log
+	grep "^FAIL .*enable unknown in 3 of" $(GATE_DUTY_DIR)/fault_check.log
+	grep -m 1 "^FAIL .*: in no row$$" $(GATE_DUTY_DIR)/fault_check.log
+	grep "^FAIL rows: .* flip-flops in no row" $(GATE_DUTY_DIR)/fault_check.log
 	grep "^FAIL u_core.u_tracker.sum_re: .* within the bound and named by no exemption" \
-		$(ECO_GATE_DUTY_DIR)/fault_check.log
+		$(GATE_DUTY_DIR)/fault_check.log
 
 # The committed table against the one generated again in the build folder.
 # No CI target writes doc/clock_gates.rst, so CI compares the committed copy.
-clock_gates_compare = diff -u $(1) $(ECO_GATE_TABLE) > $(2) \
-	|| { head -20 $(2); echo "CLOCK GATES FAIL $(1) differs from $(ECO_GATE_TABLE)"; false; }
+clock_gates_compare = diff -u $(1) $(GATE_TABLE) > $(2) \
+	|| { head -20 $(2); echo "CLOCK GATES FAIL $(1) differs from $(GATE_TABLE)"; false; }
 
-clock-gates-check: $(ECO_GATE_TABLE)
-	@$(call clock_gates_compare,doc/clock_gates.rst,$(ECO_GATE_DUTY_DIR)/clock_gates.diff)
-	@echo "CLOCK GATES PASS doc/clock_gates.rst matches $(ECO_GATE_TABLE)"
+clock-gates-check: $(GATE_TABLE)
+	@$(call clock_gates_compare,doc/clock_gates.rst,$(GATE_DUTY_DIR)/clock_gates.diff)
+	@echo "CLOCK GATES PASS doc/clock_gates.rst matches $(GATE_TABLE)"
 
 # The committed table without its first gate row must fail, and the
 # differences must give that row back.
-clock-gates-check-fault: $(ECO_GATE_TABLE)
-	grep -m 1 '^``u_core' doc/clock_gates.rst > $(ECO_GATE_DUTY_DIR)/fault_row.txt
-	sed '0,/^``u_core/{//d}' doc/clock_gates.rst > $(ECO_GATE_DUTY_DIR)/fault_committed.rst
-	@if ( $(call clock_gates_compare,$(ECO_GATE_DUTY_DIR)/fault_committed.rst,$(ECO_GATE_DUTY_DIR)/fault.diff) ) \
-		> $(ECO_GATE_DUTY_DIR)/fault_compare.log; then \
+clock-gates-check-fault: $(GATE_TABLE)
+	grep -m 1 '^``u_core' doc/clock_gates.rst > $(GATE_DUTY_DIR)/fault_row.txt
+	sed '0,/^``u_core/{//d}' doc/clock_gates.rst > $(GATE_DUTY_DIR)/fault_committed.rst
+	@if ( $(call clock_gates_compare,$(GATE_DUTY_DIR)/fault_committed.rst,$(GATE_DUTY_DIR)/fault.diff) ) \
+		> $(GATE_DUTY_DIR)/fault_compare.log; then \
 		echo "the comparison passed a changed table"; exit 1; fi
-	grep "^CLOCK GATES FAIL" $(ECO_GATE_DUTY_DIR)/fault_compare.log
-	grep -x -F "+$$(cat $(ECO_GATE_DUTY_DIR)/fault_row.txt)" $(ECO_GATE_DUTY_DIR)/fault.diff | cut -c1-100
+	grep "^CLOCK GATES FAIL" $(GATE_DUTY_DIR)/fault_compare.log
+	grep -x -F "+$$(cat $(GATE_DUTY_DIR)/fault_row.txt)" $(GATE_DUTY_DIR)/fault.diff | cut -c1-100
 
 # ==========================================================================
 # Scan capture
