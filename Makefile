@@ -237,7 +237,7 @@ activity-fault-placed: $(PLACED).odb
 ci: model-test dplace check-placed check-placed-fault check-floorplan check-floorplan-fault \
     check-pads-fault bist-report-fault early equivalence-placed scan-capture-sim-fault latency-check \
     latency-fault sim-fault gate-duty-fault clock-gates-check clock-gates-check-fault activity-fault-placed \
-    signoff-ci
+    engine-scramble signoff-ci
 
 # ==========================================================================
 # GDS, density and full DRC
@@ -322,7 +322,8 @@ SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
 signoff: gds check-floorplan check-pads clock-report timing-report clear-paths clear-paths-fault \
-         gate-duty clock-gates-check equivalence-final search-count
+         gate-duty clock-gates-check equivalence-final search-count engine-scramble \
+         engine-scramble-fault
 	$(MAKE) scan-sim xprop-sim scan-capture-sim SIM_NETLIST=$(FINAL).v
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@$(SIGNOFF) run signoff/polcalock.toml -j 14 --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) \
@@ -541,6 +542,57 @@ search-count:
 	@$(MAKE) --no-print-directory sim PLUSARGS=+test=search_count > $(SEARCH_COUNT_LOG) 2>&1 \
 		|| { tail -5 $(SEARCH_COUNT_LOG); exit 1; }
 	@grep "^checks:\|^BENCH" $(SEARCH_COUNT_LOG)
+
+# ==========================================================================
+# Engine registers without a reset
+# ==========================================================================
+
+# The false path of constraints/resets.tcl from ENGINE_RESET into the
+# engine's registers without a reset rests on these runs: each register of
+# tb/engine_unreset.svh is forced unknown, and in a second run random, at
+# the two edges after every assertion of the engine reset, and every check
+# of the bench must still pass. The include reaches inside the design, so
+# only the project's simulator runs it.
+SCRAMBLE_RUNS    := reset_engine lock_reset lock_change reset_chip spi_abort bist
+SCRAMBLE_LOGS    := $(BUILD)/engine_scramble
+SCRAMBLE_INCLUDE := $(BUILD)/engine_scramble/engine_unreset.svh
+
+.PHONY: engine-unreset-check engine-scramble engine-scramble-fault
+
+# The committed include against one generated again from the RTL, with the
+# register list checked against the synthesized netlist
+engine-unreset-check: scripts/engine_unreset.py $(RTL) $(SYNTH_NETLIST)
+	@mkdir -p $(SCRAMBLE_LOGS)
+	$(PYTHON) scripts/engine_unreset.py --netlist $(SYNTH_NETLIST) --plant u_core.u_kalman_filter.held_dac \
+		-o $(SCRAMBLE_INCLUDE) | tail -2
+	@sed 1,3d tb/engine_unreset.svh > $(SCRAMBLE_LOGS)/committed.svh
+	@sed 1,3d $(SCRAMBLE_INCLUDE) | cmp -s - $(SCRAMBLE_LOGS)/committed.svh \
+		|| { echo "tb/engine_unreset.svh differs from $(SCRAMBLE_INCLUDE)"; exit 1; }
+
+engine-scramble: engine-unreset-check
+	@start=$$(date +%s); \
+	for run in $(SCRAMBLE_RUNS); do for mode in x random; do echo "$$run $$mode"; done; done \
+		| xargs -P 6 -n 2 sh -c 'option=+scramble_engine; test $$1 = x || option=$$option=$$1; \
+			$(MAKE) --no-print-directory sim PLUSARGS="-DSCRAMBLE_ENGINE +test=$$0 $$option" \
+			> $(SCRAMBLE_LOGS)/$$0_$$1.log 2>&1'; \
+	failed=0; \
+	for run in $(SCRAMBLE_RUNS); do for mode in x random; do \
+		log=$(SCRAMBLE_LOGS)/$${run}_$$mode.log; \
+		echo "$$run $$mode: $$(grep -c '^scramble: ' $$log) injections, $$(grep -h '^checks:\|^BENCH' $$log | tr '\n' ' ')"; \
+		grep -q "^BENCH PASS" $$log || failed=1; \
+	done; done; \
+	echo "runtime $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+# A register that the design reads after the reset, the held DAC word,
+# scrambled as well must fail the bench.
+engine-scramble-fault: engine-unreset-check
+	@mkdir -p $(SCRAMBLE_LOGS)
+	@if $(MAKE) --no-print-directory sim \
+		PLUSARGS="-DSCRAMBLE_ENGINE -DSCRAMBLE_ENGINE_PLANT +test=reset_engine +scramble_engine=random" \
+		> $(SCRAMBLE_LOGS)/fault.log 2>&1; then \
+		tail -3 $(SCRAMBLE_LOGS)/fault.log; echo "the bench passed a scrambled held DAC word"; exit 1; fi
+	grep -m 1 "^BENCH FAIL DAC_WORD in engine reset" $(SCRAMBLE_LOGS)/fault.log
 
 # ==========================================================================
 # Latency check

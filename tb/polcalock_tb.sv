@@ -368,7 +368,10 @@ module polcalock_tb;
   // ========================================================================
   // Run control
   // ========================================================================
+  `include "engine_unreset.svh"
+
   task automatic finish_run();
+    check_engine_scramble();
     $display("checks: %0d, failed: %0d, at %0.1f us", check_count, error_count, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");
