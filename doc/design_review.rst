@@ -174,9 +174,11 @@ R12    minor     Registers exempted as loading "in     The exemptions are named 
 
 Release 1.2's LOCK_CHANGE interrupt was reviewed with only the
 requirements, the specification, the interface and the change in hand,
-before its patch was written. Edge E is the ``core_clk`` edge at which a
-write of ``CTRL`` takes effect. The findings are listed below with their
-fix and coverage. "Bench" names a test of the patched bench.
+before its patch was written. R18 was reopened, and R32 to R34 found, for
+release 1.5, whose layout is built from the RTL with the interrupt in it.
+Edge E is the ``core_clk`` edge at which a write of ``CTRL`` takes effect.
+The findings are listed below with their fix and coverage. "Bench" names a
+test of the chip's bench.
 
 =====  ========  ====================================  ================================  ==============================
 Case   Severity  Failing case                          Fix                               Covered by
@@ -210,8 +212,8 @@ R16    moderate  ``LOCKED``'s update points were not   Specification 9.1 names t
                                                                                          high, ``LOCKED`` 1
 R17    none      Chip reset in mid-traffic clears the  Specification 9.1 lists the new   bench ``test=lock_reset``
                  three new registers, and the engine   registers under ``rst_n``.        (``rst_n`` during a write);
-                 stays in reset afterwards, so no                                        ``make eco-scan-sim``'s
-                 event. ``locked_q`` on the engine                                       four-state reset of the ECO
+                 stays in reset afterwards, so no                                        ``make xprop-sim``'s four-
+                 event. ``locked_q`` on the engine                                       state reset of the routed
                  reset would hide R19's fall.                                            netlist
 R18    minor     A transfer already running when       After ``rst_n`` rises, the SPI    bench ``test=reset_chip``,
                  ``rst_n`` rises is counted from its   slave stays in reset until the    ending with ``spi_release``:
@@ -234,12 +236,14 @@ R18    minor     A transfer already running when       After ``rst_n`` rises, th
                                                                                          20 ns after the release
 R19    serious   The engine reset clears ``LOCKED``    The register file takes           bench ``test=lock_reset``
                  through asynchronous clears, which    ``LOCKED`` AND NOT                (engine reset while locked);
-                 static timing does not time. The      ``CTRL.ENGINE_RESET``, a timed    ``make eco-equivalence``
-                 fall can reach the setup window of    path: the bit sets at E+1.        proves the mask in the ECO
-                 E+1, and ``locked_q`` and the status                                    netlist. The race needs path
-                 bit can disagree and lose the event.                                    delays, and RTL and gate
-                                                                                         simulation here have none, so
-                                                                                         no simulation can show it.
+                 static timing does not time. The      ``CTRL.ENGINE_RESET``, a timed    sign-off ``equiv`` and ``make
+                 fall can reach the setup window of    path: the bit sets at E+1. The    equivalence-final`` prove the
+                 E+1, and ``locked_q`` and the status  clears are timed as well (R33).   mask in the routed netlist;
+                 bit can disagree and lose the event.                                    sign-off ``slack`` times the
+                                                                                         clears' path into
+                                                                                         ``locked_q``. No simulation
+                                                                                         here has path delays, so none
+                                                                                         shows the race.
 R20    moderate  At engine-reset release ``LOCKED``    Specification 9.1: ``LOCKED``     bench ``test=lock_reset``: bit
                  must stay 0 until the first valid     stays 0 until lock is gained      set and ``LOCKED`` 0 after the
                  schedule, although the rows keep      again.                            release
@@ -257,25 +261,27 @@ R21    moderate  A held receive-path reset, or a       Specification 9.1 states 
                                                                                          is not run.
 R22    none      SPI reset and aborted writes leave    --                                bench ``test=spi_abort`` of
                  the bit alone.                                                          release 1.1
-R23    minor     ``IRQ_ENABLE[7]`` shares its group's  The gate's enable, a write of     ``make eco-equivalence`` and
-                 gate, whose enable must include the   ``IRQ_ENABLE``, already loads     sign-off ``equiv`` with the
-                 bit's load. The bit on the free       the bit. The ECO clocks it from   gate proved as an enable;
-                 clock, or on the wrong gate, would    the gate's own net.               bench ``test=lock_change``
+R23    minor     ``IRQ_ENABLE[7]`` shares its group's  The gate's enable, a write of     sign-off ``equiv`` with the
+                 gate, whose enable must include the   ``IRQ_ENABLE``, already loads     gate proved as an enable;
+                 bit's load. The bit on the free       the bit, and synthesis puts the   ``make gate-duty``; bench
+                 clock, or on the wrong gate, would    bit behind that gate.             ``test=lock_change``
                  load too often or never.                                                (readback)
-R24    minor     Three new scan flip-flops could       They join the chain of their      ``make eco-scan-sim`` and the
-                 break the 5% chain spread or need a   neighbours, between flip-flops    ECO report's chain lengths
-                 lockup latch.                         of one clock tree.
-R25    moderate  Whether the soft resets act in test   Specification 2.2: both are held  sign-off ``crossings`` of the
-                 mode was not stated.                  off in test mode.                 ECO in ``shift`` and
-                                                                                         ``capture``
-R26    minor     Setup and hold of the new paths       The ECO repairs them with the     sign-off ``slack`` of the ECO
-                 (``LOCKED`` from the cell manager,    margins of specification 9.3.     in every mode and corner
+R24    minor     Three new scan flip-flops could       Scan insertion balances the       ``make scan-sim`` and the
+                 break the 5% chain spread or need a   chains of the whole netlist.      floorplan check's chain
+                 lockup latch.                                                           lengths (2,326, 2,325, 2,326,
+                                                                                         2,325)
+R25    moderate  Whether the soft resets act in test   Specification 2.2: both are held  sign-off ``crossings`` in
+                 mode was not stated.                  off in test mode.                 ``shift`` and ``capture``
+R26    minor     Setup and hold of the new paths       The flow repairs them with its    sign-off ``slack`` in every
+                 (``LOCKED`` from the cell manager,    own margins (specification 9.3).  mode and corner
                  the gated clock's leaf).
-R27    minor     ``response_rdata_q[7]`` and the new   The held-data crossings name the  sign-off ``crossings`` of the
-                 bits must fall under the SPI          register by its name, every bit   ECO
+R27    minor     ``response_rdata_q[7]`` and the new   The held-data crossings name the  sign-off ``crossings``
+                 bits must fall under the SPI          register by its name, every bit
                  crossings' schemes.                   included.
-R28    minor     An ECO that moves placed cells near   No start cell moves.              sign-off ``frozen`` with
-                 the macro pins changes their timing.                                    ``placement`` kept
+R28    minor     An ECO that moves placed cells near   The chip is laid out again from   sign-off ``slack`` in every
+                 the macro pins changes their timing.  the RTL, so no placement is kept  mode and corner
+                                                       and the macro pins' paths are
+                                                       repaired as any other.
 R29    moderate  The identification write raises       The interface advises the probe   none: advice to software. The
                  ``irq`` if bit 7 is already set.      while ``ENGINE_RESET`` = 1.       chip's side, ``irq`` rising
                                                                                          when ``IRQ_ENABLE[7]`` is
@@ -287,10 +293,11 @@ R30    moderate  Release 1.1 software that writes      The interface says unused
                  LOCK_CHANGE and never clears it.                                        to ``IRQ_ENABLE`` read back
                                                                                          as 0xFF, is in
                                                                                          ``test=lock_change``
-R31    minor     Gate, flip-flop and fill figures of   The ECO report gives its cell     the ECO stage report;
-                 release 1.1 no longer hold after the  and chain figures; release 1.1's  ``make eco-gate-duty`` writes
-                 ECO.                                  stay those of its database.       ``doc/clock_gates.rst`` for
-                                                                                         1.2
+R31    minor     Gate, flip-flop and fill figures of   The stage reports and             ``make clock-gates`` writes
+                 the documents must follow the         ``doc/clock_gates.rst`` give the  ``doc/clock_gates.rst``;
+                 netlist that is laid out.             figures of the netlist laid out.  ``make clock-gates-check``
+                                                                                         compares it in ``make
+                                                                                         signoff`` and CI
 R32    minor     With ``THRESHOLD`` = 0 every bin      ``rtl/cell_manager.sv`` takes     bench
                  reaches the threshold, and on silent  every candidate that the peak     ``test=zero_candidates``:
                  input the candidates are bins 0 to 7  detector gives. The bench's       ``THRESHOLD`` = 0 and silent
@@ -301,6 +308,25 @@ R32    minor     With ``THRESHOLD`` = 0 every bin      ``rtl/cell_manager.sv`` t
                  ``CELLS`` [11:8] read 0, rows 8 to                                      cells promoted at offsets 0,
                  15 stayed empty and no cell was                                         40, 80 and 120. Release 1.4's
                  promoted.                                                               RTL reads ``CELLS`` as 0
+R33    serious   A soft-reset write at E, ``rst_n``    ``constraints/resets.tcl`` times  sign-off ``slack``,
+                 and ``spi_cs_n`` clear flip-flops     through the clears in every mode  ``constrained`` and
+                 whose outputs reach registers         and gives each exception its      ``exceptions`` in every mode
+                 outside those resets and the SRAM     reason. The false path into the   and corner; ``make
+                 pins at E+1: the held DAC word, step  engine's registers without a      clear-paths`` and its planted
+                 and toggle, ``irq_status_q``, the     reset rests on a bench run that   fault; ``make
+                 register file's response and state,   scrambles them.                   engine-scramble`` (184
+                 the state arbiter's handshake and                                       registers forced unknown or
+                 the FIFO's drop toggle. ``spi_cs_n``                                    random after each engine
+                 rising races the held request at a                                      reset, six runs) and its
+                 write's last edge. The clear arcs                                       planted fault
+                 were not timed, so only ``LOCKED``
+                 (R19) was covered.
+R34    minor     The SPI reset after ``rst_n`` (R18)   The sampler is a listed           sign-off ``crossings`` and
+                 adds a sampler of ``spi_cs_n`` on     synchronizer, the flag's          ``constrained``
+                 ``core_clk`` and a ready flag that    crossing is listed with its
+                 releases logic on ``spi_sclk``.       reason, and ``spi_cs_n`` into
+                                                       the sampler is bounded by its 40
+                                                       ns budget plus one period.
 =====  ========  ====================================  ================================  ==============================
 
 6. Reset rule
@@ -313,8 +339,7 @@ be stored or counted as dropped. For SPI it is the first transfer after
 ``spi_cs_n`` falls again, and for the core registers and windows the first
 SPI transfer after the release of ``rst_n`` or the engine reset. The
 following table names the run and, where a task of the section "Reset rule"
-of ``tb/polcalock_tb.sv`` makes the check, that task. All runs except
-``lock_reset`` belong to both releases.
+of ``tb/polcalock_tb.sv`` makes the check, that task.
 
 ==================  ======================  ======================  ====================================
 Reset               Alone                   In mid-traffic          First access after it
@@ -325,7 +350,10 @@ Reset               Alone                   In mid-traffic          First access
                     released before         streaming;              ``first_write_after_rst_n`` (a
                                             ``lock_reset`` with     write across the release is
                                             LOCK_CHANGE set and     dropped, a write 20 ns after it is
-                                            enabled                 taken)
+                                            enabled                 taken); ``test_spi_release`` (a
+                                                                    frame whose clocks began before the
+                                                                    release is ignored, a write 20 ns
+                                                                    after a release taken)
 Receive path        ``reset_rx``: only      ``reset_rx``: asserted  ``reset_engine``:
 (``RX_RESET``)      ``RX_RESET`` written,   in the tracking         ``release_rx_before_mark``
                     outputs and DAC word    passes while samples    (release 32 rises before mark 3,
