@@ -238,6 +238,39 @@ proc trim_skew {clock refresh} {
     }
 }
 
+# Slew repair of the static nets. Every mode holds test_mode and scan_en by
+# case analysis, so their nets carry no transition and repair_design passes
+# them by, while sign-off judges their slew all the same. Timing repair
+# had put the reset synchronizers' six test bypass selects behind one
+# sg13g2_inv_1 (2.68 ns against 2.51). The case analysis is lifted for the
+# repair and set again from each mode's SDC.
+proc repair_static_nets {} {
+    set ports {test_mode scan_en}
+    set held [dict create]
+    foreach mode $::timing_modes {
+        set channel [open $::constraints_dir/$mode.sdc]
+        set text [read $channel]
+        close $channel
+        foreach port $ports {
+            if {![regexp "set_case_analysis (\[01\]) \\\[get_ports $port\\\]" $text -> value]} {
+                error "$mode.sdc holds no case analysis of $port"
+            }
+            dict set held $mode $port $value
+        }
+    }
+    foreach mode $::timing_modes {
+        set_mode $mode
+        foreach port $ports { unset_case_analysis [get_ports $port] }
+    }
+    set_mode [lindex $::timing_modes 0]
+    repair_design -cap_margin 15
+    foreach mode $::timing_modes {
+        set_mode $mode
+        foreach port $ports { set_case_analysis [dict get $held $mode $port] [get_ports $port] }
+    }
+    set_mode [lindex $::timing_modes 0]
+}
+
 # Detailed routing on the signal layers, markers into the report folder
 proc route_detail {} {
     detailed_route \

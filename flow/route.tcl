@@ -33,6 +33,7 @@ global_route -start_incremental
 repair_design -cap_margin 15
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+repair_static_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 global_connect
@@ -97,6 +98,7 @@ proc routed_repair {round} {
     trim_skew [get_clocks core_clk] {}
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin {*}$::hold_options
+    repair_static_nets
     detailed_placement
     filler_placement $::fill_cells
     global_connect
