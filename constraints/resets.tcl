@@ -140,9 +140,9 @@ namespace eval reset_paths {
         # search cut by the reset leaves the trace undefined.
         set_false_path -from $engine_reset -to [engine_cells $core_registers]
 
-        # The sample FIFO's read word holds nothing across a receive-path
-        # reset: the reset empties the FIFO, and the word is loaded again
-        # before use.
+        # The sample FIFO's read word is loaded at every core_clk edge and
+        # used only while fifo_valid is set, which the same reset clears, so
+        # the word taken at the edge after the write is never used.
         set_false_path -from $soft_resets \
             -through [clear_pins [concat $engine_registers $rxpath_core_registers]] \
             -to [get_cells u_core.u_sample_fifo.fifo_word*]

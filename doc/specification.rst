@@ -178,6 +178,34 @@ the asynchronous clears are timed in every mode and corner. The paths from
 the clears to registers outside those resets and to the SRAM pins are
 checked for setup and hold, those of a soft reset for setup at E+1 and hold
 at E. ``constraints/resets.tcl`` gives the exceptions, each with its reason.
+Four of them are false paths inside ``core_clk``, each with the proof or
+test below.
+
+=====================================  =====================================
+False path                             Proof or test
+=====================================  =====================================
+A reset synchronizer's output falling  The first stage loads 1 and the
+at a clock edge                        second the first, and both share one
+                                       clear, so the second stage loads 0
+                                       only while it is already 0
+Soft resets into the registers of the  Those registers are cleared by the
+receive path's core side               same synchronizer, which holds them
+                                       for two cycles at least after the bit
+                                       is written 0 again
+``ENGINE_RESET`` into the engine's     Its registers with a reset are held
+own registers, memories and clock      in reset at E+1 after either change
+gates                                  of the bit. Its 184 registers without
+                                       a reset are forced unknown and random
+                                       after every engine reset in ``make
+                                       engine-scramble``, and every check
+                                       passes. The cell state's rows 0 to 17
+                                       are written after the release, and a
+                                       search cut by the reset leaves the
+                                       trace undefined (section 2.2)
+Soft resets into the FIFO's read word  The word is loaded at every edge and
+                                       used only with ``fifo_valid``, which
+                                       the same reset clears
+=====================================  =====================================
 
 The macros' Liberty has no arc from ``A_BIST_EN``, so the ``bist`` mode sets
 its case analysis on the Q pin of the BIST enable register, which drives
