@@ -2,21 +2,21 @@ name,figure,value
 polcalock,bench_bist_cycles,5126
 polcalock,bench_lanes,12
 polcalock,bench_search_cycles,307205
-polcalock,cell_area_um2,987191
-polcalock,clock_sequential_power_mw,22.0621
+polcalock,cell_area_um2,992923
+polcalock,clock_sequential_power_mw,22.593
 polcalock,core_area_um2,4.32519e+06
 polcalock,die_area_um2,8.02815e+06
-polcalock,excepted_endpoints,18550
-polcalock,exceptions,24
-polcalock,hold_slack_ns,0.07541
-polcalock,max_delays_ns,53.247
+polcalock,excepted_endpoints,216988
+polcalock,exceptions,32
+polcalock,hold_slack_ns,0.075464
+polcalock,max_delays_ns,160.637
 polcalock,period_ns,8.695
-polcalock,power_mw,28.6948
+polcalock,power_mw,29.2994
 polcalock,search_overhead_cycles,5
-polcalock,setup_slack_ns,0.894131
-polcalock,synth_cells,37592
-polcalock,timed_endpoints,97944
-polcalock,wire_length_um,3.57403e+06
+polcalock,setup_slack_ns,1.10055
+polcalock,synth_cells,37676
+polcalock,timed_endpoints,98008
+polcalock,wire_length_um,3.67488e+06
 polcalock-eco1,bench_bist_cycles,5126
 polcalock-eco1,bench_lanes,12
 polcalock-eco1,bench_search_cycles,307205
