@@ -360,7 +360,7 @@ Three steps follow the tree builder:
 The skew target is 0.25 ns among the registers of ``core_clk`` at the slow
 corner, on the parasitics of section 9.3. Hold repair pads only the
 endpoints that miss the 0.075 ns margin, the last time on the extracted
-wires. The results of release 1.3 are given in section 10.
+wires. The results are given in section 10.
 
 3. Units and data flow
 ======================
@@ -1155,32 +1155,33 @@ development builds of release 1.3 every group agreed within 1 ps, and
 The flow repairs timing with margins of 0.05 ns for setup and 0.075 ns for
 hold.
 
-10. Release 1.3
-===============
+10. Layout results
+==================
 
-Release 1.3 has release 1.2's function on a layout rebuilt with the
-parasitics of section 9.3 and the clock tree of section 2.5. The RTL, the
-bench and the synthesized netlist are release 1.1's, and the ECO of section
-9.2 is replayed on the new base layout with the flow's own repair margins.
-The following table gives the clock and timing results on sign-off's
-parasitics at the slow corner, from run 09 (``runs/09_release_1_3.rst``).
+Release 1.5 is laid out from the RTL by the flow, with the parasitics of
+section 9.3, the clock tree of section 2.5 and the constraints of section
+2.3. The following table gives the clock and timing results at the slow
+corner, from run 11 (``runs/11_release_1_5.rst``), beside release 1.4's,
+which was release 1.3's layout with the ECO of section 9.2.
 
 ===============================  ============  ============  ==========
-Figure                           Release 1.2   Release 1.3   Target
+Figure                           Release 1.4   Release 1.5   Target
 ===============================  ============  ============  ==========
-``core_clk`` skew, registers     0.356 ns      0.229 ns      0.25 ns
-``core_clk`` insertion, mean     2.657 ns      2.326 ns      --
-SRAM clock pins, insertion       1.71 to       1.55 to       --
-                                 1.85 ns       1.71 ns
-``rx_clk`` skew                  0.583 ns      0.053 ns      0.583 ns
-``spi_sclk`` skew                0.051 ns      0.016 ns      0.051 ns
-Core tree buffers                2,760         1,621         --
-Clock power                      7.92 mW       7.96 mW       --
-Setup, sign-off                  +0.568 ns     +0.894 ns     +0.568 ns
-Hold, sign-off                   +0.070 ns     +0.075 ns     +0.070 ns
-Hold buffers                     1,115         1,207         --
-Flow against sign-off, 20        up to         within        0.03 ns
-worst endpoints                  0.35 ns       0.006 ns
-ECO cells added, nets rerouted   14, 79        11, 49        184, 259
+``core_clk`` skew, registers     0.229 ns      0.218 ns      0.25 ns
+``core_clk`` insertion, mean     2.326 ns      2.499 ns      --
+SRAM clock pins, insertion       1.55 to       1.76 to       --
+                                 1.71 ns       1.88 ns
+``rx_clk`` skew                  0.053 ns      0.335 ns      0.583 ns
+``spi_sclk`` skew                0.016 ns      0.009 ns      0.051 ns
+Core tree buffers                1,621         1,747         --
+Clock power                      7.96 mW       8.41 mW       --
+Setup, sign-off                  +0.894 ns     +1.101 ns     +0.568 ns
+Hold, sign-off                   +0.075 ns     +0.075 ns     +0.070 ns
+Hold buffers                     1,207         1,086         --
+Flow against sign-off, 20        within        within        0.03 ns
+worst endpoints                  0.006 ns      0.003 ns
 ===============================  ============  ============  ==========
 
+The ``rx_clk`` skew is that of the falling-edge capture registers of
+``rx_capture``: the nearest earlier net that the tree step of section 2.5
+finds for their inverter leaves them 0.30 ns behind the clock's mean.

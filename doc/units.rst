@@ -67,7 +67,10 @@ Signal                  Domain    Meaning
                                   ``ENGINE_RESET`` (FIFO read side)
 ``rxpath_rst_n``        rx        the same, synchronized into rx
 ``timer_rst_n``         rx        ``rst_n`` synchronized into rx
-``spi_rst_n``           spi       ``rst_n`` low or ``spi_cs_n`` high
+``spi_rst_n``           spi       ``rst_n`` low, ``spi_cs_n`` high, or
+                                  the core not yet having sampled
+                                  ``spi_cs_n`` high since ``rst_n``
+                                  rose (outside test mode)
 ``spi_por_n``           spi       ``rst_n`` alone, for the request toggle
                                   and its held registers
 ``test_en``             static    ``test_mode``, for clock gates
