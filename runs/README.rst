@@ -26,7 +26,9 @@ with ``make signoff`` and the release run in a clean clone of commit
 045082f, run 08 with ``make signoff`` in a clean clone of commit
 d600fa6 and the release run after its record rows (d1371c3), and run 09
 with ``make signoff`` in a clean clone of commit 47a0d05 and the release
-run after its record rows (13c696b).
+run after its record rows (13c696b), and run 11 with ``make signoff`` in a
+clean clone of commit 9c6f49d and the release run after its record rows
+(d6cf95e). Run 10 rebuilt run 09's layouts.
 
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 Run  Stage reached    Cells       WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
@@ -38,6 +40,7 @@ Run  Stage reached    Cells       WNS (ns)  TNS (ns)  Hold      Overflow    DRC 
 07   release 1.1      49,500      +0.574    0         +0.070    0           0      981,264
 08   release 1.2 ECO  49,522      +0.568    0         +0.070    0           0      981,570
 09   release 1.3 ECO  48,630      +0.894    0         +0.075    0           0      987,469
+11   release 1.5      48,935      +1.101    0         +0.075    0           0      992,923
 ===  ===============  ==========  ========  ========  ========  ==========  =====  =============
 
 In run 03 crossings failed because a chain stretch ended on a reset
